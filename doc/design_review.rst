@@ -1,0 +1,139 @@
+=========================
+Dundalk-KPR design review
+=========================
+
+The plan was checked against the requirements by working concrete cases through it, and every fault below was
+shown with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and
+rows O1 to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules. Every
+fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or
+goal that fails without a change of plan, and low for a rare and bounded error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - With a two-stage synchronizer on ``hresetn`` the slave is still in reset at the first ``hclk`` edge after
+       the release, so a NONSEQ write in that cycle completes with OKAY and is lost.
+     - high
+     - ``hresetn`` is released synchronously by the SoC and drives the AHB flops directly. Its recovery and removal
+       are timed under the AHB budget.
+     - ``+test=ahb_reset`` (write and read in the first ``hclk`` cycle after the release), recovery and removal
+       checks in sign-off timing
+   * - L2
+     - The locked goal named a decision-latency figure that the bench never prints. With 34 shared products, eight
+       multipliers need a five-cycle interval, which is allowed only at seven.
+     - high
+     - The goal reads the relocation loop figure. The contrast and edge products moved to the test unit, which
+       leaves 29 shared products, so 8 to 12 multipliers keep four cycles and seven would need five.
+     - ``+test=workload``, ``+test=relocation``, schedule generator check (scripts/gen_schedule.py --check) for 7
+       to 12 multipliers
+   * - L3
+     - With ``kp_ready`` low, a credit rule of "free entries at least slots held plus one" lets a ninth candidate
+       issue while a finished keypoint is still on its way to the FIFO, and that keypoint meets a full FIFO.
+     - medium
+     - A candidate holds its credit from its first issue until its keypoint leaves the FIFO or it is dropped.
+     - ``+test=backpressure``
+   * - L4
+     - A queued candidate of the next tile was issued while the current tile's last candidates still relocated,
+       and read the current tile. An early ``tile_last`` shifted every later tile by one word.
+     - high
+     - Issue stops after the last-of-tile word and resumes after the next LOAD. LOAD ends only on ``tile_last``, a
+       short tile clears the beat count, and beats after the 5,120th are discarded until ``tile_last``.
+     - ``+test=tiles``
+   * - L5
+     - An AHB reset that clears the threshold registers while the core samples them gives the core a mix of old
+       and reset bits.
+     - low
+     - The push sends a hold register that is loaded when the push starts and that no reset clears.
+     - ``+test=ahb_reset`` (AHB reset in each ``clk`` cycle of a push)
+   * - B1
+     - Holding four 64-bit words per bank until the sample select needs 332 flops per bank, 57,000 um\ :sup:`2`
+       per pair, 91% of an 80 um channel.
+     - high
+     - One landing word beside the pins. The window samples of each word move at once to a 96-bit row staging
+       register at the channel's mouth, and each row travels on the bank's own 48-bit bus. A pair then fills
+       about 42% of an 80 um channel.
+     - placement run (floorplan check: channel utilization)
+   * - B2
+     - The band along the notch is 154 um at the estimated area and 114 um at 30% less cell area, too narrow then
+       for its 514 bus wires and 66 keypoint wires.
+     - medium
+     - The south read buses also run on Metal5 over the macros, which carry no Metal5 supply.
+     - global route overflow map
+   * - B3
+     - In R90 the macros' Metal4 supply stripes run east-west, parallel to Metal5, so Metal5 straps cross none of
+       them.
+     - medium
+     - Vertical TopMetal1 straps reach the stripes with stacked vias. No Metal5 supply is placed over the macros.
+     - power grid check
+   * - B4
+     - Eight multipliers cannot meet the relocation goal with 34 shared products (same root as L2).
+     - medium
+     - As L2.
+     - as L2
+   * - B5
+     - The chip grid's drop to the feed points adds to the block's own drop.
+     - low
+     - No change to the limit. The block's 3% is measured from feed points at its TopMetal1 straps, and the
+       integration notes state the assumed TopMetal2 pitch and leave the chip grid's drop to the chip.
+     - sign-off drop check
+   * - O1
+     - No schedule finishes the contrast products before the decision, so a finished keypoint reaches the FIFO
+       after its slot is reused at c28. Holding the slot instead would halve the rate.
+     - high
+     - The slot is freed at the decision and the credit is held until the keypoint leaves the FIFO. The FIFO has
+       12 entries, so credits never limit the rate while ``kp_ready`` is high.
+     - ``+test=backpressure``, ``+test=workload``
+   * - O2
+     - Issue is not visible at the ports, and an idle-block candidate waits 0 to 3 cycles for its slot, so the
+       relocation figure reads 25 to 31. A rate taken over a whole tile is always above 4.0.
+     - high
+     - Slot turns are counted from the release of the core reset. The interface gives the ring phase and the fixed
+       delays before issue and after the decision. The relocation run aligns arrivals to the phase, and the
+       interval is measured while the queue stays full.
+     - ``+test=relocation``, ``+test=workload``
+   * - O3
+     - With the tile port stalled for good and the detector keeping the queue fed, the next tile's candidates are
+       issued against the current tile (same root as L4).
+     - high
+     - As L4.
+     - ``+test=tiles``
+   * - O4
+     - With one landing register per bank, three of the four words are overwritten before the sample select, and
+       the next candidate's first word lands in c7 in scale 2, which every gather reads.
+     - medium
+     - As B1. Every register on the issue path holds one candidate for at most four cycles or is doubled, as the
+       register lifetimes of the specification show.
+     - ``+test=backtoback``
+   * - O5
+     - At a five-cycle interval the seven-slot ring takes 35 cycles, and a five-slot ring needs the decision by
+       c24, which no schedule reaches.
+     - medium
+     - The RTL supports 8 to 12 multipliers with a pool of 29 products. Seven is not used, and a size that points
+       below eight corrects the planned size.
+     - schedule generator check (scripts/gen_schedule.py --check)
+   * - R1
+     - A core reset during LOAD is followed by the rest of the old tile, which is taken as the start of a new tile,
+       so every later tile is misplaced.
+     - high
+     - An early ``tile_last`` sets the tile error, clears the beat count and keeps the block in LOAD, so the next
+       complete tile is loaded correctly.
+     - ``+test=core_reset``, ``+test=tiles``
+   * - R2
+     - A full candidate queue during LOAD deadlocks a detector that makes tile beats wait for ``cand_ready``.
+     - high
+     - ``tile_ready`` never depends on the candidate port, and the interface and the integration notes forbid
+       making tile beats wait for ``cand_ready``.
+     - ``+test=tiles`` (queue full during LOAD while the tile completes)
+   * - R3
+     - An asynchronous assertion of ``rst_n`` changes port outputs between clock edges.
+     - medium
+     - The core reset synchronizer has no asynchronous clear, so the internal reset asserts and releases on
+       ``clk`` edges.
+     - ``+test=core_reset``, recovery and removal checks of the synchronized reset

@@ -1,0 +1,841 @@
+=========================
+Dundalk-KPR specification
+=========================
+
+Dundalk-KPR refines SIFT keypoint candidates to sub-sample accuracy. It holds one octave's difference-of-Gaussians
+(DoG) tile in ten single-port SRAMs, takes integer candidates from the extremum detector, solves the 3x3 Hessian
+system around each candidate and moves the candidate to the neighboring sample or scale while its offset exceeds
+half a sample. Refined keypoints that pass the contrast and edge-ratio tests are sent to the descriptor block. The
+block is hardened flat as ``dundalk_kpr`` on IHP SG13G2. Its core runs on ``clk`` at 120 MHz and its AHB-Lite
+slave on ``hclk`` at 60 MHz, asynchronous to ``clk``.
+
+The ports, the word formats, the register map and every outcome that can be observed at the ports are given in the
+interface specification. This document gives the function, the exact arithmetic, the pipeline, and the physical
+plan with its floorplan and clocking.
+
+
+Function
+========
+
+A tile contains five scales of 64 x 64 signed 16-bit samples. It is written over the tile port while the block is
+in the LOAD phase. Candidates arrive on the candidate port in either phase and wait in a 16-entry queue. In the
+REFINE phase each candidate is issued into a ring of seven slots. The gather unit reads the 3x3x3 neighborhood of
+the candidate from the three scales around it, the derivative unit forms the gradient and the six Hessian terms,
+and the solver computes the offset. If an offset component exceeds half a sample, the candidate is moved by one
+sample or scale and issued again in its own slot, up to five times. Otherwise the contrast and edge-ratio tests
+decide whether a 64-bit keypoint is written to the 12-entry output FIFO. The thresholds of both tests are set over
+the AHB-Lite slave and pushed into the core domain.
+
+.. list-table:: Units and estimated size
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Estimated cells
+   * - ``kpr_queue``
+     - 16-entry candidate FIFO
+     - 700
+   * - ``kpr_issue``
+     - issue ring of seven slots, bank addresses, output credits, relocate-or-finish decision
+     - 900
+   * - ``kpr_loader``
+     - LOAD beat counter and write-data distribution
+     - 600
+   * - ``kpr_bank`` (ten)
+     - SRAM wrapper, address and write registers, landing word, sample select and row staging
+     - 4,000
+   * - ``kpr_gather``
+     - 432-bit neighborhood register of 27 samples
+     - 1,200
+   * - ``kpr_deriv``
+     - gradient and Hessian terms by finite differences
+     - 1,500
+   * - ``kpr_solver``
+     - cofactors, determinant, reciprocal, offset, shared multipliers
+     - 15,700
+   * - ``kpr_test``
+     - contrast and edge-ratio tests on narrow multipliers of their own, keypoint word
+     - 2,500
+   * - ``kpr_outfifo``
+     - 12-entry keypoint FIFO
+     - 1,300
+   * - ``kpr_ahb``
+     - AHB-Lite slave, registers, threshold push, status and counter crossings
+     - 1,500
+   * - total
+     -
+     - about 30,400
+
+The cell counts are estimates for nine solver multipliers and will be replaced by the synthesized figures. The
+reference model in Python is bit-exact with the RTL for keypoints, drops and iteration counts. It does not model
+cycles.
+
+
+Number formats
+==============
+
+Every value is two's complement unless it is marked unsigned. A right shift (``>>``) is arithmetic, so it rounds
+towards minus infinity. ``bit_length(v)`` is the number of bits of the magnitude of ``v`` (0 for 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - sample ``D(dx, dy, ds)``
+     - 16 bits
+     - DoG value at offset (dx, dy, ds) from the candidate, in sample units
+   * - ``x``, ``y``
+     - unsigned, 6 bits
+     - column and row in the tile, 0 to 63
+   * - ``s``
+     - unsigned, 2 bits
+     - scale of a candidate, 1 to 3 (the tile holds scales 0 to 4)
+   * - ``gx``, ``gy``, ``gs``
+     - 18 bits
+     - central differences, which are twice the gradient
+   * - ``hxx``, ``hyy``, ``hss``
+     - 18 bits
+     - second derivatives
+   * - ``hxy``, ``hxs``, ``hys``
+     - 18 bits
+     - mixed derivatives, rounded to the nearest integer
+   * - ``A'`` to ``F'``
+     - 18 bits
+     - cofactors of the Hessian, scaled by 2\ :sup:`-k`
+   * - ``F``
+     - 37 bits
+     - unscaled cofactor ``hxx*hyy - hxy*hxy``, the determinant of the 2x2 spatial Hessian
+   * - ``det'``
+     - 37 bits
+     - determinant formed from the scaled cofactors
+   * - ``r0``, ``r1``
+     - unsigned, 17 bits
+     - reciprocal seed and refined reciprocal of the normalized determinant
+   * - ``o_x``, ``o_y``, ``o_s``
+     - 16 bits
+     - offset in units of 1/256 sample (or scale), saturated
+   * - keypoint offsets
+     - 9 bits
+     - the same offsets, which lie within plus or minus 128 for every finished candidate
+   * - ``contrast``
+     - unsigned, 16 bits
+     - magnitude of the interpolated DoG value in sample units, saturated
+   * - ``thr_contrast``
+     - unsigned, 16 bits
+     - contrast threshold in sample units
+   * - ``thr_edge``
+     - unsigned, 8.8 fixed point
+     - 256 (r + 1)\ :sup:`2` / r for the edge ratio r (12.1, or ``0x0C1A``, for r = 10)
+
+The bit positions of the candidate and keypoint words are given in the interface specification.
+
+
+Tile storage and LOAD
+=====================
+
+Scale ``s`` of the tile is held in two banks, one for the even rows and one for the odd rows. A bank word holds
+four adjacent samples of one row, sample ``4w`` in bits 15:0, ``4w + 1`` in bits 31:16 and so on. Sample (x, y)
+of scale s is therefore held in bank ``2*s + y[0]`` at word address ``{y[5:1], x[5:2]}``, in sample position
+``x[1:0]`` of the word.
+
+After a core reset the block is in LOAD and ``tile_ready`` is high. Beats are counted from 0. Beat ``i`` carries
+the word of scale ``i[12:10]``, row ``i[9:4]`` and word ``i[3:0]``, so a tile is 5,120 beats. LOAD ends with the
+5,120th beat if it carries ``tile_last``. The phase changes to REFINE with that beat, whose write into its bank
+completes before the first gather of the tile reads the banks.
+
+Two errors are handled in LOAD, and both set the sticky tile error bit (``STATUS[0]``):
+
+* A short tile is a ``tile_last`` before the 5,120th beat. The beat count is cleared and the block stays in LOAD,
+  so the tile must be sent again, and the resent tile overwrites what was written.
+* A long tile is a 5,120th beat without ``tile_last``. The tile is complete. Further beats are accepted and
+  discarded until the beat that carries ``tile_last``, which ends LOAD.
+
+The short-tile rule also recovers from a core reset in the middle of LOAD. The rest of the interrupted tile is
+counted as a new tile, its ``tile_last`` arrives early and is reported, and the next complete tile is loaded
+correctly.
+
+
+Candidates and REFINE
+=====================
+
+Candidates are accepted into the queue in both phases. Issue takes place only in REFINE, in the issue cycles,
+which come every four cycles from the release of the core reset (the ring phase is defined in the interface
+specification). Slot ``n`` of the ring has its turn in issue cycles ``n``, ``n + 7``, ``n + 14`` and so on, counted
+from the first issue cycle after the core reset.
+
+A candidate keeps its slot from its first issue until it finishes or is dropped. A relocated candidate is issued
+again in its own slot exactly 28 cycles after its previous issue, so it never waits for the queue or competes with
+new candidates. The slot is freed by the decision of the cycle before its turn. A new candidate is issued in an
+issue cycle if all of the following hold:
+
+* the block is in REFINE and issue has not been stopped by a last-of-tile word,
+* the slot that has its turn is free,
+* an output credit is free,
+* the queue is not empty.
+
+The candidate takes the slot and one of twelve output credits. The credit is returned when its keypoint leaves the
+output FIFO or when the candidate is dropped, at the decision or by the tests. Because every keypoint in the FIFO
+holds a credit and the FIFO has twelve entries, a full FIFO stops issue and never stalls the pipeline.
+
+A queue head that is a flag-only word, or a candidate with x or y outside 1 to 62 or s outside 1 to 3, is removed
+in an issue cycle in place of a new candidate, without taking a slot or a credit. The out-of-range candidate is
+counted as a drop. Issue stops once the last-of-tile word has been issued or removed, so a candidate of the next
+tile never reads the current tile. The block returns to LOAD when every slot is free and the test pipeline is
+empty. Keypoints still in the FIFO do not hold up LOAD.
+
+Gather and derivatives
+----------------------
+
+For a candidate at (x, y, s) the gather reads the banks of scales s - 1 to s + 1, rows y - 1 to y + 1, and the
+words that hold x - 1 and x + 1 (the same word when x mod 4 is 1 or 2). Of the two banks of a scale, one holds two
+of the three rows and is read four times (two rows by two words). Every bank of the three scales is reserved for
+the four read cycles c2 to c5. The 27 samples are assembled in the neighborhood register, sample D(dx, dy, ds) at
+index ``i = 9*(ds + 1) + 3*(dy + 1) + (dx + 1)`` in bits ``16*i + 15`` to ``16*i``.
+
+With ``c = D(0, 0, 0)`` the derivative unit forms::
+
+    gx  = D(+1,0,0) - D(-1,0,0)
+    gy  = D(0,+1,0) - D(0,-1,0)
+    gs  = D(0,0,+1) - D(0,0,-1)
+    hxx = D(+1,0,0) + D(-1,0,0) - 2*c
+    hyy = D(0,+1,0) + D(0,-1,0) - 2*c
+    hss = D(0,0,+1) + D(0,0,-1) - 2*c
+    hxy = (D(+1,+1,0) - D(+1,-1,0) - D(-1,+1,0) + D(-1,-1,0) + 2) >> 2
+    hxs = (D(+1,0,+1) - D(+1,0,-1) - D(-1,0,+1) + D(-1,0,-1) + 2) >> 2
+    hys = (D(0,+1,+1) - D(0,+1,-1) - D(0,-1,+1) + D(0,-1,-1) + 2) >> 2
+
+Every result fits 18 bits. The center sample ``c`` is carried to the tests.
+
+Solver
+------
+
+The cofactors are scaled so that they fit the 18-bit multipliers. The cofactor named ``D`` below is not a sample::
+
+    b  = max(bit_length(h) for h in hxx, hyy, hss, hxy, hxs, hys)
+    k  = max(0, 2*b - 16)
+    A  = hyy*hss - hys*hys        B = hxs*hys - hxy*hss        C = hxy*hys - hyy*hxs
+    D  = hxx*hss - hxs*hxs        E = hxy*hxs - hxx*hys        F = hxx*hyy - hxy*hxy
+    A' = A >> k   (B' to F' likewise, each within 18 bits, F also kept unshifted)
+    det' = hxx*A' + hxy*B' + hxs*C'
+    n_x  = A'*gx + B'*gy + C'*gs
+    n_y  = B'*gx + D'*gy + E'*gs
+    n_s  = C'*gx + E'*gy + F'*gs
+
+A candidate with ``det' == 0`` is dropped at the decision. The reciprocal of the determinant is a table seed
+refined by one Newton-Raphson step::
+
+    m  = abs(det')
+    p  = bit_length(m) - 1
+    u  = m >> (p - 16) if p >= 16 else m << (16 - p)      # 2**16 <= u < 2**17
+    r0 = TABLE[(u >> 10) & 63]
+    t  = u * r0
+    e  = ((1 << 34) - t) >> 17
+    r1 = min((r0 * e) >> 16, 131071)
+
+    TABLE[i] = ((1 << 25) // (129 + 2*i) + 1) >> 1        # 64 entries of 17 bits
+
+When ``det'`` is zero the solver uses ``u = 65536`` and ``p = 0``, and the result is not used. The offset follows::
+
+    j   = smallest j >= 0 such that every n_i >> j lies in [-131072, 131071]
+    q_i = n_i >> j
+    w_i = q_i * r1
+    S   = p + 10 - j
+    v_i = w_i if det' < 0 else -w_i
+    o_i = v_i >> S if S >= 0 else v_i << -S,  saturated to [-32768, 32767]
+
+Because ``r1`` is close to 2\ :sup:`33` / u, ``o_i`` equals ``-128 * n_i / det'``, which is the offset
+``-H^-1 (g / 2)`` in units of 1/256, since ``g`` is twice the gradient.
+
+Decision
+--------
+
+The decision is registered in ``kpr_issue`` at the end of cycle c27. The iteration number ``it`` is 1 for the first
+solve and the relocation count is ``it - 1``. Each offset component gives a move of +1 if it is above 128, -1 if it
+is below -128, and 0 otherwise. The decision is taken in this order:
+
+#. If ``det'`` is zero, the candidate is dropped.
+#. If any move is not 0 and the candidate has already been relocated five times, it is dropped.
+#. If any move is not 0, the moves are added to (x, y, s). If the new x or y lies outside 1 to 62 or the new s
+   outside 1 to 3, the candidate is dropped. Otherwise it is issued again in its own slot in cycle c28.
+#. If every move is 0, the candidate finishes. Its slot is freed and the tests receive it in cycle c28.
+
+Contrast and edge tests
+-----------------------
+
+The tests use the values of the finishing iteration and the thresholds in force in the cycle the test starts::
+
+    val      = c*1024 + gx*o_x + gy*o_y + gs*o_s
+    contrast = min(abs(val) >> 10, 65535)
+    tr       = hxx + hyy
+    pass     = contrast >= thr_contrast and F > 0 and tr*tr*256 < thr_edge*F
+
+``val / 1024`` is the interpolated value ``c + grad(D) . x / 2`` at the offset ``x = o / 256``, because ``g`` is
+twice the gradient. The edge test is the ratio test
+``tr^2 / det(H2) < (r + 1)^2 / r`` on the 2x2 spatial Hessian H2, with ``det(H2) = F``. A candidate that passes
+is written to the output FIFO as a keypoint with its final (x, y, s), its offsets, its contrast and its relocation
+count. Otherwise it is dropped. Keypoints leave in completion order, and two candidates that converge on one sample
+each give a keypoint.
+
+
+Pipeline
+========
+
+Cycle numbers count from the issue cycle c0. A value "registered at the end of cN" is loaded at the clock edge that
+ends cycle N and can be used from cycle N + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Step
+   * - c0
+     - issue, bank addresses formed and registered at the end of c0
+   * - c1
+     - addresses registered in the bank slices
+   * - c2 to c5
+     - four reads in each of the six banks, the SRAM sampling the address at the ends of c2 to c5
+   * - c3 to c6
+     - each word captured in its bank's 64-bit landing register, and its window samples moved to the 96-bit row
+       staging register
+   * - c7
+     - last row carried to the 432-bit neighborhood register
+   * - c8, c9
+     - derivatives in two stages, registered at the end of c9
+   * - c10 to c26
+     - solver (cofactors 3 cycles, determinant 3, reciprocal 6, offset 2, compare 1, schedule slack 2), offsets
+       registered at the end of c26
+   * - c27
+     - relocate-or-finish decision registered
+   * - c28
+     - relocated candidate issued again in its own slot, or a finished candidate starts its tests
+   * - c28 + TEST_LATENCY
+     - keypoint written to the output FIFO, or the candidate dropped by the tests
+
+``TEST_LATENCY`` is the fixed depth of the test pipeline in ``kpr_test``, at most 6 cycles. The test pipeline is
+fully pipelined and gives exactly one result per start.
+
+Register lifetimes
+------------------
+
+The next candidate follows four cycles behind, so every register on the issue path either holds one candidate for
+at most four cycles or is doubled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register
+     - Loaded at the end of
+     - Holds one candidate through
+   * - bank slice address
+     - c1 to c4, one read each
+     - the next cycle
+   * - landing word
+     - c3 to c6, one word each
+     - the next cycle
+   * - row staging
+     - c3 to c6
+     - c7
+   * - neighborhood
+     - c7
+     - c11
+   * - derivative outputs
+     - c9
+     - c13
+   * - multiplier product, operands in cycle t
+     - t + 1
+     - t + 5
+   * - solver outputs
+     - c26
+     - c30
+   * - decision
+     - c27
+     - c28
+
+Values that the solver needs after c13 (the gradient for the ``n`` products) are copied into solver stage registers
+of their own before the derivative outputs are overwritten.
+
+Issue interval
+--------------
+
+One iteration is issued every four cycles, and three parts of the design set that interval:
+
+* The bank that holds two of the three rows is read four times per candidate, and a single-port bank gives one read
+  per cycle. Scale 2 is read by every candidate.
+* The solver needs 29 products per iteration on M shared multipliers, which give 4M slots in four cycles. This
+  holds for M of at least 8 (see Solver schedule).
+* The decision is registered at the end of c27, so a ring of seven slots at four cycles (28 cycles) returns each
+  slot to its candidate in the cycle after its decision.
+
+While the queue is not empty in REFINE and credits are free, every slot turn issues an iteration, either a
+relocation or a new candidate, so the interval is exactly four cycles. The bench measures it while the queue stays
+full.
+
+Output credits
+--------------
+
+A candidate holds its credit from its first issue until its keypoint leaves the FIFO. While ``kp_ready`` is high the
+FIFO drains one keypoint per cycle and receives at most one every four cycles. A finished candidate then keeps its
+credit for at most ``TEST_LATENCY + 3`` cycles after its decision (nine at most), since the credit is returned in
+the cycle after the transfer. Decisions come at most once every four cycles, so at most three finished candidates
+hold credits at once. With seven slot holders this is ten credits, and twelve leave two to spare, so credits
+never limit the rate while ``kp_ready`` is high. With ``kp_ready`` low, issue stops when the twelfth credit is
+taken, and the candidates already in slots still finish into the FIFO.
+
+
+Solver schedule
+===============
+
+The solver uses ``MULTIPLIERS`` shared 18 x 18 signed multipliers (M below, 8 to 12, nine by default). A multiplier
+takes operands in cycle t and holds the registered product from cycle t + 2 to the end of t + 5. Products per
+iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Products
+     - Count
+     - Issued in
+   * - cofactors
+     - 12
+     - c10 (M - 1 of them, those of A, B and C first) and c11 (the rest)
+   * - determinant
+     - 3
+     - c13
+   * - adjugate by gradient (``n``)
+     - 9
+     - free slots of c17 to c20, chosen by the generator
+   * - reciprocal refinement (``t`` and ``r0*e``)
+     - 2
+     - c18 and c21
+   * - offsets
+     - 3
+     - c24
+   * - total
+     - 29
+     -
+
+The contrast and edge products (three and two) run after the decision on narrow multipliers of their own in
+``kpr_test``, so they are not in this pool. The fixed steps of the schedule are the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Step
+   * - c10, c11
+     - cofactor products
+   * - end of c12, c13
+     - A', B', C' registered, then D', E', F'
+   * - c13
+     - determinant products
+   * - end of c15
+     - ``det'`` registered
+   * - end of c16
+     - normalization (``p``, ``u``, sign, zero flag) registered
+   * - end of c17
+     - ``r0`` registered
+   * - c18
+     - product ``t``
+   * - end of c20
+     - ``e`` registered
+   * - c21
+     - product ``r0*e``
+   * - end of c22
+     - ``n`` sums registered
+   * - end of c23
+     - ``r1``, ``j`` and ``q`` registered
+   * - c24
+     - offset products
+   * - end of c26
+     - offsets registered, valid in c27 to c30
+   * - end of c27
+     - decision registered
+
+Candidates are issued four cycles apart, so two products collide when they use one multiplier in cycles of the
+same phase (cycle mod 4), whether they belong to one candidate or to two. The schedule is a modulo reservation table
+with four phases of M slots each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Phase
+     - Fixed products
+     - Slots used
+     - Slots left for ``n``
+   * - 0
+     - offsets (c24)
+     - 3
+     - M - 3
+   * - 1
+     - determinant (c13), ``r0*e`` (c21)
+     - 4
+     - M - 4
+   * - 2
+     - cofactors (c10), ``t`` (c18)
+     - M
+     - 0
+   * - 3
+     - cofactors (c11)
+     - 13 - M
+     - 2M - 13
+
+The cofactor pass in c10 takes M - 1 products because one slot of phase 2 is kept for ``t`` in c18. The nine ``n``
+products need ``4M - 20`` free slots of at least 9, so M must be at least 8. At eight multipliers 12 slots are left,
+and at seven only 8, which is the same as saying that 29 products do not fit 28 slots. Seven multipliers would need
+a five-cycle interval, and then a seven-slot ring takes 35 cycles, beyond the 28-cycle bound. A five-slot ring of
+25 cycles would need the decision by c24, three cycles earlier than the reciprocal and the offset compare allow.
+Seven is therefore not used, and a trial synthesis that points below eight corrects the planned size instead. More
+than twelve multipliers would only add idle ones, because the fixed steps do not move.
+
+The table is generated for each M by ``scripts/gen_schedule.py`` into ``rtl/kpr_schedule_pkg.sv``. The generator
+checks slot use and the decision cycle for M from 7 to 12 and fails for 7.
+
+
+Registers
+=========
+
+The AHB-Lite slave holds six word registers. Their access, reset values and fields are given in the interface
+specification.
+
+============  ==========  ==========================================================
+Offset        Name        Function
+============  ==========  ==========================================================
+``0x000``     ID          block identifier
+``0x004``     CONTRAST    contrast threshold
+``0x008``     EDGE        edge-ratio threshold
+``0x00C``     STATUS      tile error, phase, push in progress, core in reset
+``0x010``     KEYPOINTS   keypoints written to the output FIFO since the core reset
+``0x014``     DROPS       candidates dropped since the core reset
+============  ==========  ==========================================================
+
+
+Clocks and modes
+================
+
+==========  ==================================  ==================
+Clock       Mode ``func``                       Mode ``shift``
+==========  ==================================  ==================
+``clk``     8.333 ns (120 MHz)                  40 ns (25 MHz)
+``hclk``    16.666 ns (60 MHz), asynchronous    40 ns (25 MHz)
+==========  ==================================  ==================
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes, with 5% on-chip variation. Setup and hold
+are met at the slow corner (1.08 V, 125 C), and hold also at the fast corner. Mode ``func`` has ``test_mode`` and
+``scan_en`` at 0. Mode ``shift`` has both at 1, and 25% of each period lies outside the block on the scan ports.
+
+Every data input enters a flop and every output leaves one. The part of each period left inside the block is the
+period less the budget outside and the setup uncertainty:
+
+==============  =========  =========  ===========
+Interface       Period     Outside    Inside
+==============  =========  =========  ===========
+tile            8.333 ns   3.3 ns     4.78 ns
+candidate       8.333 ns   3.75 ns    4.33 ns
+keypoint        8.333 ns   4.2 ns     3.88 ns
+AHB-Lite        16.666 ns  7.5 ns     8.92 ns
+==============  =========  =========  ===========
+
+For an output the inside part holds the clock insertion delay to the port flop, its clock-to-output delay and the
+wire to the pin. The keypoint port has the least, so its flops are placed at the re-entrant corner beside their
+pins.
+
+Every path between ``clk`` and ``hclk`` ends in a synchronizer or in a register that is held while a synchronized
+qualifier is in flight, so these paths are bounded to 8.333 ns without clock latency and not checked for hold. The
+path from ``rst_n`` to the first synchronizer stage is bounded the same way.
+
+
+Resets
+======
+
+``rst_n`` (core) and ``hresetn`` (AHB) are independent. Both clocks run during either reset.
+
+Core reset
+----------
+
+``rst_n`` is sampled by a two-flop synchronizer on ``clk`` that has no asynchronous clear, so the internal core
+reset asserts and releases on ``clk`` edges, two edges after ``rst_n`` changes. No port output can therefore change
+between clock edges. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts directly. The core
+flops use the internal reset as their asynchronous reset.
+
+A core reset alone clears the queue, the issue ring, the credits, the output FIFO, the test pipeline, the phase
+(back to LOAD with a beat count of 0), the core threshold registers and their valid flag, and the keypoint and drop
+counters. It does not clear the SRAM contents, but the tile must be loaded again. The AHB side sees the core reset
+through a synchronizer. It abandons any threshold push in progress, clears the tile error bit, reads the counters
+as 0, and pushes its registers again once the core is out of reset. ``cand_ready`` rises only after that push.
+
+AHB reset
+---------
+
+``hresetn`` drives the AHB-domain flops directly. The SoC releases it synchronously to ``hclk``, as the AHB-Lite
+protocol defines, so the slave takes a transfer in the first ``hclk`` cycle after the release, and the release is
+timed by recovery and removal checks like the other AHB inputs. An AHB reset alone returns the registers to their
+reset values and pushes those values to the core, which keeps working. Tests that start before the core loads the
+reset values use the previous pair. The counters keep counting because they live in the core domain.
+
+The push sends a 32-bit hold register that is loaded only when a push starts and that no reset clears, so the
+core never loads a value that a reset is changing. The core side needs no copy of the AHB reset, because the push
+handshake clears itself. The core's request synchronizer resets to 1, so a core reset gives no false request edge,
+and the AHB side's acknowledge synchronizer resets to 1, so no push starts until the core's acknowledge is seen low.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 12 ``clk`` cycles and at least 4 ``hclk`` cycles, whichever is longer. The core
+synchronizer takes a low ``rst_n`` at the second ``clk`` edge, or at the third if its first sample resolves late.
+The internal reset then clears every core flop that has a reset at once, and the data registers without one are
+ignored because their valid flags are cleared. It also clears the AHB side's reset synchronizer at once,
+which abandons any push and clears the status and counter crossings, and it holds the core's request synchronizer
+at 1 and its acknowledge at 0, which leaves the handshake idle. Everything that the core reset must clear is
+therefore cleared within three ``clk`` edges of ``rst_n`` falling, and 12 cycles leave nine of margin. The bound
+in ``hclk`` cycles keeps the internal reset low across at least three ``hclk`` edges, so the AHB side's reset
+synchronizer would take the reset as a synchronized input even without its asynchronous clear.
+
+``hresetn`` must be low for at least 4 ``hclk`` cycles and at least 8 ``clk`` cycles. The request falls when
+``hresetn`` asserts. If the core had already taken the rising request, it loads the old hold register and raises
+its acknowledge within three ``clk`` edges, then sees the request low through its synchronizer and drops the
+acknowledge within three more. Eight ``clk`` cycles let this finish while the AHB side is still in reset, so the
+push of the reset values starts only when the core is idle. Four ``hclk`` cycles are the same time at the nominal
+ratio and keep the rule valid when the SoC counts in ``hclk`` cycles.
+
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Signal
+     - Direction
+     - Method
+   * - thresholds
+     - ``hclk`` to ``clk``
+     - 32-bit hold register with a four-phase request and acknowledge, each through two flops
+   * - internal core reset
+     - ``clk`` to ``hclk``
+     - reset synchronizer, asserted at once and released after two ``hclk`` edges
+   * - tile error
+     - ``clk`` to ``hclk``
+     - toggle through two flops, edge detected in ``hclk``
+   * - REFINE phase
+     - ``clk`` to ``hclk``
+     - level through two flops
+   * - keypoint and drop counts
+     - ``clk`` to ``hclk``
+     - 16-bit Gray code through two flops
+
+A Gray-coded count must change by at most one in a ``clk`` cycle. Up to three drops can occur in one cycle (an
+out-of-range removal, a decision drop and a test drop), so the surplus is held and counted in later cycles.
+
+When the core sees the rising request it loads both threshold fields from the hold register in one cycle, sets the
+threshold valid flag and raises the acknowledge. The request falls when the synchronized acknowledge is seen high,
+and the acknowledge falls when the request is seen low. A push starts after the release of ``hresetn``, after any
+write to CONTRAST or EDGE, and after the core leaves reset, and only when the request and the synchronized
+acknowledge are both low. A push requested while another is in progress starts when it ends and carries the
+latest register values.
+
+
+Memories
+========
+
+The ten macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist``, each 784.48 x 191.34 um with its signal pins on one long
+edge on Metal2. Each is instantiated in ``kpr_sram`` with the bit mask tied high, every BIST input tied low and
+``A_DLY`` tied high. A read returns its word one cycle after the edge that samples the address, and the word is
+held until the next read. The supply pins ``VDD!`` and ``VDDARRAY!`` are both connected to VDD.
+
+At the slow corner the clock-to-output delay is 6.4 to 6.7 ns, and the hold time is 0.85 ns on the address and
+1.05 ns on the data inputs. Every read is therefore captured in a 64-bit landing register beside the macro pins,
+and the address and write data are registered in the same bank slice. As each word lands, the samples it holds for
+the window move to the row staging register at the mouth of the channel (two rows of three samples, 96 bits), and
+each completed row travels to the hub on the bank's own 48-bit bus.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. Its bounding box is 1.5 times as wide as it is tall, and its north-east quarter is cut out
+for the descriptor block's orientation SRAM. The core area of the L is the cell area plus the macro area, divided
+by the starting utilization of 53%. The ten macros take 10 x 784.48 x 191.34 um = 1,501,024 um\ :sup:`2`. The L
+is three quarters of its bounding box, so a box of height H has ``1.5 H^2 = 4/3 x core area``.
+
+The starting figure for the cell area is the plan's estimate of 0.60 mm\ :sup:`2`, which will be replaced by the
+synthesized area. With it the L core is (0.60 + 1.501) / 0.53 = 3.96 mm\ :sup:`2`, the box is 5.29 mm\ :sup:`2`,
+and H = 1,877 um, so the core bounding box is about 2,820 x 1,880 um and each quadrant about 1,410 x 940 um. These
+sizes are estimates. The outline is recomputed at every synthesis until RTL freeze and then fixed.
+
+Macros
+------
+
+All strips stand upright, 191.34 um wide and 784.48 um tall, in facing pairs that hold the even and odd bank of
+one scale. One bank of a pair is placed in R90 west of a shared channel and the other in R270 east of it, so both
+pin edges face the channel. A pair is 2 x 191.34 + 100 = 483 um wide with a 100 um channel and 463 um with the
+minimum of 80 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - south arm
+     - scales 2, 1 and 0 from west to east, flush with the east and south core edges, about 1,450 x 784 um, which
+       reaches about 40 um into the corner quadrant
+   * - band along the notch's south edge
+     - row staging registers of the south banks, buses to the hub, keypoint pins near the corner
+   * - west arm
+     - scales 4 and 3 from west to east, flush with the north and west core edges, about 970 x 784 um
+   * - band below the west-arm pairs
+     - row staging registers of the west banks and buses to the hub
+   * - corner quadrant (hub)
+     - queue and issue near the west edge, neighborhood register and derivatives where the two bands meet,
+       solver and multipliers in the middle, AHB slave along the south edge, output FIFO at the re-entrant corner
+
+Scale 2 is read by every candidate, scales 1 and 3 by two of the three candidate scales, and scales 0 and 4 by one,
+so the most used pairs sit nearest the re-entrant corner. Both bands end at the neighborhood register, so no bus
+turns the corner of the L. The area of the west quadrant east of the two pairs is open standard-cell area beside
+the hub.
+
+Channels and bands
+------------------
+
+A bank slice holds the address (9 flops), the write data (64), the macro enables (3) and the landing word (64),
+which is 140 flops. At 65.3 um\ :sup:`2` for ``sg13g2_sdfrbpq_2`` (17.28 x 3.78 um) and an estimated 1.35 times
+that for the input multiplexers and clock gates, a pair needs about 24,700 um\ :sup:`2`, plus about 1,400
+um\ :sup:`2` for at most one ``sg13g2_buf_2`` hold buffer on each of the 152 macro inputs of the pair. This is about
+42% of an 80 um channel (62,700 um\ :sup:`2`) and about 33% of a 100 um one.
+
+The bands are the height of a quadrant less the macro height, 938.6 - 784.5 = 154 um at the estimated area. Metal3
+and Metal5 run horizontally at a 0.42 um pitch, which gives 366 tracks each, 732 in all. The band along the notch
+carries 514 bus wires of the south banks (six read buses of 48 bits, write data, addresses and enables) and the 66
+keypoint wires, 79% of those tracks, beside the placed row staging registers. The south read buses therefore also
+run on Metal5 over the macros, which block only Metal1 to Metal4 and carry no Metal5 supply. The band shrinks to
+114 um if the cell area comes out 30% lower, which is a further reason to recompute the outline at synthesis.
+
+Pins
+----
+
+===================================  ===============================================  ======
+Edge                                 Ports                                            Pins
+===================================  ===============================================  ======
+west edge of the corner quadrant     ``clk``, ``rst_n``, tile port, candidate port    103
+south edge of the corner quadrant    ``hclk``, ``hresetn``, AHB-Lite, test ports      106
+inner edges of the notch             keypoint port, split over both edges             66
+===================================  ===============================================  ======
+
+The keypoint pins sit on both inner edges of the notch close to the re-entrant corner, beside the output FIFO.
+
+
+Clock tree
+==========
+
+``clk`` enters on the west edge and drives the hub, the two bands and the five channels. The macro clock pins are
+taken from an upper level of the tree so that they lead the bank slices by about 0.7 ns at the slow corner. A read
+launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 = 2.08 ns for
+the wire to the landing register and its setup, against 1.38 ns without the lead. At the macro inputs the lead
+reduces the hold requirement seen from the slice flops to 0.15 ns on the address and 0.35 ns on the data, so each
+of the 760 macro inputs needs at most one hold buffer. The address and write-data paths give up the 0.7 ns and
+still have more than 6 ns, because they are short wires inside the channel.
+
+Clock gates (``kpr_clock_gate``) are placed beside the register banks they drive and the tree is balanced through
+them. ``hclk`` enters on the south edge and has a small tree of its own for the AHB slave. The skew at the port
+registers, the insertion delay and the macro clock lead are measured on the routed database.
+
+
+Power grid
+==========
+
+Standard-cell rows are supplied by Metal1 rails. Vertical TopMetal1 straps of VDD and VSS cross the whole core and
+are the block's supply pins for the chip's TopMetal2 grid. No wire of the block is above TopMetal1. Upright macros
+turn their Metal4 supply stripes east-west, so the TopMetal1 straps reach them with stacked vias through Metal5.
+Metal5 carries no supply over the macros and stays free for the read buses. Every macro is crossed by at least two
+straps of each net, so no macro depends on one column of vias. With macros 191.34 um wide this limits the pitch of
+each net's straps to 95 um.
+
+Static drop is held to 3% per rail (36 mV at the nominal 1.2 V), measured from feed points where the chip's
+TopMetal2 straps cross the block's TopMetal1 straps, at the pitch that the integration notes assume. The chip
+grid's own drop above those points is the chip's share of the limit.
+
+
+Test
+====
+
+Every flop is a scan flop. There are eight chains, stitched by placement. Chains 0 to 6 are clocked by ``clk`` and
+chain 7 by ``hclk``, so the two domains never share a chain, and no chain ends on the first stage of a
+synchronizer. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the RTL ``scan_out`` is tied to 0 and
+the flow connects it.
+
+Register banks that load under an enable (bank slices, landing and neighborhood registers, queue and FIFO
+entries, solver stages, threshold and hold registers) are clocked through ``kpr_clock_gate``, which contains
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gated clock therefore runs during shift. With
+``test_mode`` at 1 the core reset synchronizer is bypassed, so ``rst_n`` controls the core reset directly.
+
+
+Late kit update
+===============
+
+After closure the kit is updated. The update bans the drive-1 scan flops (``sg13g2_sdfbbp_1``,
+``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbpq_1``), the delay cells (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``) and ``sg13g2_buf_1``, and raises the capacitance of Metal1 to Metal5 by 10%. The update
+is applied by script to a run-time copy of the installed kit at build time, and it is taken onto the frozen
+database as an ECO that closes against the same targets. Two results count. No banned cell remains in the ECO
+netlist, and the outline, macro placement and pins are unchanged from the frozen design.
+
+Scan replacement maps every flop to a drive-2 scan flop (``sg13g2_sdfrbp_2`` or ``sg13g2_sdfrbpq_2``) from the
+first synthesis, so the ECO finds no banned flop. The delay cells and ``sg13g2_buf_1`` that hold repair places in
+the frozen design are replaced by ``sg13g2_buf_2`` chains, and ``sg13g2_buf_2`` is one site wider than
+``sg13g2_buf_1``, so the frozen placement leaves room in the rows around the hold buffers. The frozen design keeps
+at least 150 ps of setup slack at the slow corner. This margin is an estimate of the slowdown that 10% more wire
+capacitance causes on a path of about 7.8 ns, of which wire load is taken to cause at most 1.5 ns, and the ECO run
+measures the slack actually lost.
+
+
+Verification
+============
+
+The testbench ``dundalk_kpr_tb`` checks every keypoint and drop against the reference model and is run by plusargs.
+Every run ends with ``BENCH PASS`` as its last line or prints ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained workload with the queue kept full and mixed relocations, prints
+       ``FIGURE iteration_interval_cycles``, activity for power
+   * - ``+test=relocation``
+     - idle block with arrivals aligned to the ring phase, prints ``FIGURE relocation_loop_cycles``
+   * - ``+test=backtoback``
+     - back-to-back candidates at every x mod 4 and y parity, two candidates converging on one sample
+   * - ``+test=drops``
+     - border, out-of-range and zero-determinant drops, the relocation limit, contrast and edge failures
+   * - ``+test=backpressure``
+     - ``kp_ready`` low for over 200 cycles with the ring full, then released
+   * - ``+test=tiles``
+     - short and long tiles each followed by a correct tile, a flag-only tile, the next tile's candidates queued
+       while the last candidate relocates, a full queue during LOAD while the tile completes
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic and in each ``clk`` cycle of a push, at minimum length, first access after
+       the release
+   * - ``+test=ahb_reset``
+     - AHB reset alone in mid-traffic and in each ``clk`` cycle of a push, first write and read after the release
+   * - ``+test=resets``
+     - both resets together at minimum length from a random start state (``+seed=N``)
+   * - ``+test=ahb``
+     - register access, wait states from other slaves, unmapped addresses, threshold updates against tests in
+       progress
+
+The two figures are held to the limits of 4.0 cycles per iteration and 28 cycles per relocation.
