@@ -1,0 +1,54 @@
+DESIGN := dundalk_kpr
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+export BUILD_DIR RTL_FILES
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: synth scan floorplan pdn place check FORCE
+
+synth: $(BUILD_DIR)/1_synth.odb
+scan: $(BUILD_DIR)/2_scan.odb
+floorplan: $(BUILD_DIR)/3_floorplan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb
+
+check: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
+
+# input stamps
+# a fresh checkout gives every file a new time, so each stage is keyed to the content of its inputs and the tools
+$(BUILD_DIR)/%.inputs: FORCE
+	@mkdir -p $(BUILD_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); yosys -V; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_DIR)/1_synth.inputs: $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/netlist.tcl
+$(BUILD_DIR)/2_scan.inputs: $(BUILD_DIR)/1_synth.odb flow/config.tcl flow/scan.py
+$(BUILD_DIR)/3_floorplan.inputs: $(BUILD_DIR)/2_scan.odb flow/config.tcl flow/floorplan.py
+$(BUILD_DIR)/4_pdn.inputs: $(BUILD_DIR)/3_floorplan.odb flow/config.tcl flow/pdn.tcl
+$(BUILD_DIR)/5_place.inputs: $(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl flow/picture.py \
+    constraints/flow.sdc constraints/func.sdc
+
+# stages
+$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.inputs
+	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	$(OPENROAD) flow/netlist.tcl | tee $(BUILD_DIR)/netlist.log
+
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.inputs
+	$(OPENROAD_PYTHON) flow/scan.py | tee $(BUILD_DIR)/scan.log
+
+$(BUILD_DIR)/3_floorplan.odb: $(BUILD_DIR)/3_floorplan.inputs
+	$(OPENROAD_PYTHON) flow/floorplan.py | tee $(BUILD_DIR)/floorplan.log
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.inputs
+	$(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/pdn.log
+	grep -E "ERROR|PSM-00(40|69)" $(BUILD_DIR)/pdn.log
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.inputs
+	$(OPENROAD) flow/place.tcl | tee $(BUILD_DIR)/place.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.png

@@ -1,0 +1,72 @@
+set design dundalk_kpr
+
+# kit
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_name RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lefs [list $tech_lef $cell_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$macro_name.lef]
+set slow_libs [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_name}_slow_1p08V_125C.lib]
+set fast_libs [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_name}_fast_1p32V_m55C.lib]
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set threads 4
+
+# synthesis
+set clock_period_ps 8333
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_2 A X}
+
+# scan replacement
+# drive-1 scan flops are avoided from the start because the late kit update bans them
+set scan_flops {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_2
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_banned {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
+
+# floorplan
+set macro_area 1501024
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 10.08
+set channel_width 100.0
+set channel_width_min 80.0
+set macro_halo 10.0
+set macro_back_gap 4.8
+set south_arm_scales {2 1 0}
+set west_arm_scales {4 3}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch_tracks 4
+set notch_pin_offset 20.0
+set notch_pin_reach 150.0
+set west_pins {clk rst_n tile_* cand_*}
+set notch_pins {kp_*}
+set south_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* test_mode scan_*}
+
+# power grid
+set top_layer TopMetal1
+set free_supply_layer Metal5
+set rail_width 0.44
+set strap_width 5.0
+set strap_spacing 5.0
+set strap_pitch 30.0
+set strap_offset 10.0
+
+# placement
+set place_density 0.62
+set utilization_max 0.60
+set channel_density 60
+set tie_separation 5.0
+set max_routing_layer Metal5
+set min_routing_layer Metal2
+set flow_sdc constraints/flow.sdc

@@ -1,0 +1,69 @@
+source flow/config.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+read_db $build/4_pdn.odb
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_sdc $flow_sdc
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# ties
+repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# channel density
+# each channel holds its pair's bank slices, so its density is capped to leave room for hold buffers and pin access
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+foreach west $macros {
+    set west_box [$west getBBox]
+    foreach east $macros {
+        set east_box [$east getBBox]
+        set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+        if {[$east_box yMin] != [$west_box yMin]} continue
+        if {$gap < $channel_width_min * $units || $gap > 2 * $channel_width * $units} continue
+        create_blockage -max_density $channel_density -region [list \
+            [expr {double([$west_box xMax]) / $units}] [expr {double([$west_box yMin]) / $units}] \
+            [expr {double([$east_box xMin]) / $units}] [expr {double([$west_box yMax]) / $units}]]
+    }
+}
+
+# global placement
+global_placement -density $place_density -routability_driven -skip_io
+
+# the detailed placer treats every blockage as hard, so the channel caps end with global placement
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSystemReserved]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# slow corner timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build/place_timing.txt
+report_checks -path_delay min -group_path_count 5 >> $build/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place_timing.txt
+report_worst_slack -max
+report_wns
+report_tns
+report_design_area
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
