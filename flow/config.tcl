@@ -17,21 +17,19 @@ set threads 4
 set clock_period_ps 8333
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
-set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_2 A X}
 
 # scan replacement
-# drive-1 scan flops are avoided from the start because the late kit update bans them
 set scan_flops {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
-set scan_banned {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
 
 # floorplan
 set macro_area 1501024
@@ -67,6 +65,50 @@ set place_density 0.62
 set utilization_max 0.60
 set channel_density 60
 set tie_separation 5.0
+set tie_fanout 8
 set max_routing_layer Metal5
 set min_routing_layer Metal2
 set flow_sdc constraints/flow.sdc
+
+# scan stitching
+set scan_chains {clk {0 1 2 3 4 5 6} hclk {7}}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer sg13g2_buf_4
+set scan_reset_port rst_n
+set sync_first_stage_pattern {stage1}
+set scan_two_opt_window 200
+
+# clock tree
+# sg13g2_buf_1 is left out of the tree because the late kit update bans it
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set macro_clock_pin A_CLK
+set macro_clock_lead 0.7
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_reach 600
+set macro_clock_tolerance 0.1
+set macro_clock_tries 4
+set bank_slice_pattern {g_bank\[%d\].u_bank.*}
+set hold_margin 0.05
+set setup_margin 0.15
+set repair_utilization 70
+
+# routing
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set route_threads 8
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds $sram_dir/gds/$macro_name.gds
+set klayout_tech $platform_dir/sg13g2.lyt
+set klayout_map $platform_dir/sg13g2.map

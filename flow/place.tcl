@@ -11,8 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
 # ties
-repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation $tie_separation -max_fanout $tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation $tie_separation -max_fanout $tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # channel density
 # each channel holds its pair's bank slices, so its density is capped to leave room for hold buffers and pin access
@@ -53,6 +53,12 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
 
 # slow corner timing
 estimate_parasitics -placement

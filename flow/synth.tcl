@@ -12,8 +12,7 @@ read_slang --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # generic synthesis, flat
-synth -top $design -flatten -run :fine
-synth -top $design -run fine:
+synth -top $design -flatten -noabc
 chformal -remove
 renames -wire
 opt -purge
@@ -28,12 +27,13 @@ opt
 setundef -zero
 
 # logic mapped for delay
+# the default script turns the solver's 37-bit adders into ripple chains, so map with &nf after choice computation
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 abc -liberty $cell_lib {*}$dont_use_args -constr $build/abc.constr -D $clock_period_ps \
-    -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+    -script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$clock_period_ps;&put"
 
 splitnets
 opt_clean -purge

@@ -1,5 +1,5 @@
 module dundalk_kpr #(
-  parameter int MULTIPLIERS = 9
+  parameter int MULTIPLIERS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,6 +73,7 @@ module dundalk_kpr #(
   logic [17:0]      hxs;
   logic [17:0]      hys;
   logic [15:0]      center;
+  logic             deriv_pending;
   logic             deriv_valid;
 
   logic [15:0]      o_x;
@@ -232,8 +233,9 @@ module dundalk_kpr #(
     .hxy        (hxy),
     .hxs        (hxs),
     .hys        (hys),
-    .center     (center),
-    .deriv_valid(deriv_valid)
+    .center       (center),
+    .deriv_pending(deriv_pending),
+    .deriv_valid  (deriv_valid)
   );
 
   kpr_solver #(
@@ -251,8 +253,9 @@ module dundalk_kpr #(
     .hxy        (hxy),
     .hxs        (hxs),
     .hys        (hys),
-    .center     (center),
-    .deriv_valid(deriv_valid),
+    .center       (center),
+    .deriv_pending(deriv_pending),
+    .deriv_valid  (deriv_valid),
     .o_x        (o_x),
     .o_y        (o_y),
     .o_s        (o_s),

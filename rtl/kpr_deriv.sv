@@ -14,6 +14,7 @@ module kpr_deriv (
   output logic signed [17:0] hxs,
   output logic signed [17:0] hys,
   output logic signed [15:0] center,
+  output logic               deriv_pending,
   output logic               deriv_valid
 );
 
@@ -86,6 +87,7 @@ module kpr_deriv (
   end
 
   assign first_enable = nbhd_valid && phase == 2'd0;
+  assign deriv_pending = first_valid;
   assign second_enable = first_valid && phase == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module kpr_solver
   input  logic signed [17:0] hxs,
   input  logic signed [17:0] hys,
   input  logic signed [15:0] center,
+  input  logic               deriv_pending,
   input  logic               deriv_valid,
   output logic signed [15:0] o_x,
   output logic signed [15:0] o_y,
@@ -287,7 +288,8 @@ module kpr_solver
     // operands are zero while a multiplier is idle, so its tree does not toggle
     logic [17:0]              a;
     logic [17:0]              b;
-    wire  [3:0]               issue;
+    logic [3:0]               issue_next;
+    logic [3:0]               issue;
     wire  [OUTPUTS-1:0]       land;
     wire  [OUTPUTS-1:0][35:0] result;
 
@@ -306,15 +308,28 @@ module kpr_solver
       localparam int PRODUCT = slot_product(MULTIPLIERS, m, k);
 
       if (PRODUCT == FREE) begin : g_free
-        assign issue[k] = 1'b0;
+        assign issue_next[k] = 1'b0;
       end else begin : g_used
         localparam int CYCLE = product_cycle(MULTIPLIERS, PRODUCT);
 
         localparam int OUTPUT = used_phases(m, k);
 
-        assign issue[k] = stage_valid[CYCLE];
+        if (CYCLE == FIRST) begin : g_first
+          assign issue_next[k] = deriv_pending && phase == 2'd1;
+        end else begin : g_later
+          assign issue_next[k] = stage_valid[CYCLE-1];
+        end
         assign land[OUTPUT] = stage_valid[CYCLE+1];
         assign products[PRODUCT] = result[OUTPUT];
+      end
+    end
+
+    // issue flags are registered per multiplier because each one selects 36 operand bits
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue <= '0;
+      end else begin
+        issue <= issue_next;
       end
     end
 

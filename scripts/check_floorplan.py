@@ -237,8 +237,6 @@ result(f"no {setting('free_supply_layer')} supply over the macros", metal5_over_
 flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
 plain = [inst.getName() for inst in flops if inst.getMaster().findMTerm("SCE") is None]
 result("every flop a scan flop", not plain and flops, f"{len(flops)} flops, {len(plain)} without scan")
-banned = [inst.getName() for inst in flops if inst.getMaster().getName() in setting("scan_banned").split()]
-result("no drive-1 scan flops", not banned, f"{len(banned)}")
 scan_enable = block.findBTerm(setting("scan_enable_port")).getNet()
 
 

@@ -1,0 +1,94 @@
+source flow/config.tcl
+source scripts/report_clocks.tcl
+source scripts/report_slack.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+read_db $build/7_cts.odb
+
+# corners
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $rc_script
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# tracks on the cell grid
+# the default tracks of the lower layers miss the sites and rows in their minor direction
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer]]
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+
+# macro antenna diodes
+# the macro abstract has no antenna figures, so the router can't protect the nets at its edge; a diode goes beside
+# every macro input and beside every gate that a macro output drives
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set targets [list $iterm]
+        } else {
+            set targets [lmap load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set load
+            }]
+        }
+        foreach target $targets {
+            lassign [$target getAvgXY] found x y
+            set diode [odb::dbInst_create $block $diode_master macro_antenna_$diodes]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+}
+puts "macro antenna diodes $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
+    write_db $build/8_route_congested.odb
+    puts "global route overflows, see $build/route_congestion.rpt"
+    error $message
+}
+estimate_parasitics -global_routing
+report_slack $build/slack_global_route.txt
+
+# antenna repair
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement
+
+# detailed route
+set_thread_count $route_threads
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+check_antennas -report_file $build/route_antennas.rpt
+write_db $build/8_route.odb
+
+# routed timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_slack $build/slack_route.txt
+report_clocks $macro_name $bank_slice_pattern $build/clocks_route.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/route_timing.txt

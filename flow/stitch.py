@@ -1,0 +1,285 @@
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD_DIR"]
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/config.tcl")
+design.evalTclString(f"read_db {build}/5_place.odb")
+block = design.getBlock()
+units = block.getDbUnitsPerMicron()
+
+
+def setting(name):
+    return design.evalTclString(f"set {name}")
+
+
+def location(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+# clock domain of each scan flop
+# a clock pin is traced back through buffers, inverters and clock gates to the clock port that feeds it
+chain_plan = {port: [int(index) for index in design.evalTclString(f"dict get $scan_chains {port}").split()]
+              for port in design.evalTclString("dict keys $scan_chains").split()}
+clock_ports = list(chain_plan)
+net_roots = {}
+
+
+def clock_root(net):
+    if net.getName() in net_roots:
+        return net_roots[net.getName()]
+    root = None
+    for bterm in net.getBTerms():
+        if bterm.getName() in clock_ports:
+            root = bterm.getName()
+    source = driver(net)
+    if root is None and source is not None:
+        inst = source.getInst()
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        clock_inputs = [iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"]
+        if clock_inputs or len(inputs) == 1:
+            root = clock_root((clock_inputs or inputs)[0].getNet())
+    net_roots[net.getName()] = root
+    return root
+
+
+flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+domains = {port: [] for port in clock_ports}
+for flop in flops:
+    net = flop.findITerm("CLK").getNet()
+    root = clock_root(net) if net is not None else None
+    if root is None:
+        sys.exit(f"error: no clock port reaches {flop.getName()}")
+    if flop.findITerm("SCD").getNet() is not None:
+        sys.exit(f"error: {flop.getName()} already has a scan input")
+    domains[root].append(flop)
+domain_of = {flop.getName(): port for port, members in domains.items() for flop in members}
+
+# synchronizer first stages
+# a first stage is named so, or takes its data straight from the other clock domain or from the reset port;
+# it stays ahead of its second stage, so that its output feeds that flop alone and never a chain end
+reset_port = setting("scan_reset_port")
+stage_pattern = re.compile(setting("sync_first_stage_pattern"))
+
+
+def data_source(net):
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    source = driver(net)
+    if source is None:
+        return None
+    inst = source.getInst()
+    if inst.getName() in domain_of:
+        return inst.getName()
+    if re.match(r"sg13g2_buf_", inst.getMaster().getName()):
+        return data_source(inst.findITerm("A").getNet())
+    return None
+
+
+first_stages = set()
+for flop in flops:
+    data = flop.findITerm("D").getNet()
+    source = data_source(data) if data is not None else None
+    foreign = source in domain_of and domain_of[source] != domain_of[flop.getName()]
+    if stage_pattern.search(flop.getName()) or foreign or source == reset_port:
+        first_stages.add(flop.getName())
+
+followers = {}
+for name in first_stages:
+    output = block.findInst(name).findITerm("Q").getNet()
+    loads = [iterm for iterm in output.getITerms() if iterm.isInputSignal()]
+    if len(loads) == 1 and loads[0].getMTerm().getName() == "D" \
+            and domain_of.get(loads[0].getInst().getName()) == domain_of[name]:
+        followers[name] = loads[0].getInst()
+
+# stitching units, a first stage bound to its second stage
+units_of = {}
+for port, members in domains.items():
+    bound = {followers[flop.getName()].getName() for flop in members if flop.getName() in followers}
+    units_of[port] = []
+    for flop in members:
+        if flop.getName() in bound:
+            continue
+        unit = [flop]
+        while unit[-1].getName() in followers:
+            unit.append(followers[unit[-1].getName()])
+        units_of[port].append(unit)
+
+
+def size(group):
+    return sum(len(unit) for unit in group)
+
+
+# chains of equal length by recursive bisection of the placement
+def split(group, parts):
+    if parts == 1:
+        return [group]
+    xs = [location(unit[0])[0] for unit in group]
+    ys = [location(unit[0])[1] for unit in group]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    group = sorted(group, key=lambda unit: location(unit[0])[axis])
+    left_parts = parts // 2
+    target = size(group) * left_parts / parts
+    count = 0
+    for cut, unit in enumerate(group):
+        if count + len(unit) / 2 > target:
+            break
+        count += len(unit)
+    return split(group[:cut], left_parts) + split(group[cut:], parts - left_parts)
+
+
+# serpentine order, bands about as tall as the mean flop spacing times the square root of three
+two_opt_window = int(setting("scan_two_opt_window"))
+
+
+def serpentine(group):
+    xs = [location(unit[0])[0] for unit in group]
+    ys = [location(unit[0])[1] for unit in group]
+    area = max(1.0, (max(xs) - min(xs)) * (max(ys) - min(ys)))
+    band = max(1.0, math.sqrt(3 * area / len(group)))
+    bottom = min(ys)
+
+    def key(unit):
+        x, y = location(unit[0])
+        row = int((y - bottom) // band)
+        return row, x if row % 2 == 0 else -x
+
+    group = sorted(group, key=key)
+
+    # windowed two-opt on the band order
+    points = [location(unit[0]) for unit in group]
+
+    def distance(a, b):
+        return abs(points[a][0] - points[b][0]) + abs(points[a][1] - points[b][1])
+
+    order = list(range(len(group)))
+    improved = True
+    while improved:
+        improved = False
+        for i in range(len(order) - 3):
+            for j in range(i + 2, min(i + two_opt_window, len(order) - 1)):
+                before = distance(order[i], order[i + 1]) + distance(order[j], order[j + 1])
+                after = distance(order[i], order[j]) + distance(order[i + 1], order[j + 1])
+                if after < before - 1:
+                    order[i + 1:j + 1] = reversed(order[i + 1:j + 1])
+                    improved = True
+    group = [group[index] for index in order]
+    if group[-1][-1].getName() in first_stages:
+        group[-2], group[-1] = group[-1], group[-2]
+    return [flop for unit in group for flop in unit]
+
+
+chains = {}
+for port, indices in chain_plan.items():
+    regions = split(units_of[port], len(indices))
+    regions.sort(key=lambda group: sum(location(unit[0])[0] for unit in group) / len(group))
+    for index, group in zip(indices, regions):
+        chains[index] = serpentine(group)
+
+# chain wiring
+def remove_constant(output):
+    inst = output.getInst()
+    output.disconnect()
+    if any(iterm.getNet() is not None for iterm in inst.getITerms() if iterm.isOutputSignal()):
+        return
+    inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+    odb.dbInst_destroy(inst)
+    for net in inputs:
+        source = driver(net)
+        if source is not None and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+            remove_constant(source)
+            odb.dbNet_destroy(net)
+
+
+scan_in = setting("scan_in_port")
+scan_out = setting("scan_out_port")
+buffer_master = block.getDataBase().findMaster(setting("scan_out_buffer"))
+length = 0.0
+for index in sorted(chains):
+    chain = chains[index]
+    previous = block.findBTerm(f"{scan_in}[{index}]")
+    net = previous.getNet() or odb.dbNet_create(block, f"{scan_in}[{index}]")
+    if previous.getNet() is None:
+        previous.connect(net)
+    last = None
+    for flop in chain:
+        flop.findITerm("SCD").connect(net)
+        if last is not None:
+            (x0, y0), (x1, y1) = location(last), location(flop)
+            length += abs(x1 - x0) + abs(y1 - y0)
+        net = flop.findITerm("Q").getNet()
+        if net is None:
+            net = odb.dbNet_create(block, f"{flop.getName()}_scan")
+            flop.findITerm("Q").connect(net)
+        last = flop
+
+    # constant output replaced by the chain's last flop
+    port = block.findBTerm(f"{scan_out}[{index}]")
+    constant_net = port.getNet()
+    port.disconnect()
+    if not any(iterm.isInputSignal() for iterm in constant_net.getITerms()):
+        for iterm in list(constant_net.getITerms()):
+            remove_constant(iterm)
+        odb.dbNet_destroy(constant_net)
+    out_name = f"{scan_out}[{index}]"
+    out_net = odb.dbNet_create(block, out_name if block.findNet(out_name) is None else f"{scan_out}_port_{index}")
+    port.connect(out_net)
+    buffer = odb.dbInst_create(block, buffer_master, f"{scan_out}_buffer_{index}")
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("X").connect(out_net)
+    pin = port.getBPins()[0].getBBox()
+    core = block.getCoreArea()
+    buffer.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - buffer_master.getWidth()),
+                       min(max(pin.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight()))
+    buffer.setPlacementStatus("PLACED")
+
+# chain list for the shift simulation
+with open(f"{build}/chains.txt", "w") as listing:
+    listing.write("# written by flow/stitch.py: chain, order from scan_in, instance\n")
+    for index in sorted(chains):
+        for order, flop in enumerate(chains[index]):
+            listing.write(f"{index} {order} {flop.getName()}\n")
+
+# checks
+ends = [chains[index][-1].getName() for index in chains]
+bad_ends = [name for name in ends if name in first_stages]
+lengths = {index: len(chain) for index, chain in chains.items()}
+stitched = sum(lengths.values())
+print("chain lengths " + " ".join(f"{index}:{lengths[index]}" for index in sorted(lengths)))
+print(f"scan flops {len(flops)}, stitched {stitched}, synchronizer first stages {len(first_stages)}"
+      f" ({len(followers)} bound to their second stage)")
+for name in sorted(first_stages):
+    print(f"first stage {name} -> {followers[name].getName() if name in followers else 'no single follower'}")
+print(f"scan wire between flops {length / units / 1000:.1f} mm")
+spread = max(max(lengths[index] for index in indices) - min(lengths[index] for index in indices)
+             for indices in chain_plan.values())
+if stitched != len(flops) or bad_ends or spread > 2:
+    sys.exit(f"error: chains unbalanced, incomplete or ending on a first stage {bad_ends}")
+
+# repair and legalize
+for lib in setting("slow_libs").split():
+    design.evalTclString(f"read_liberty {lib}")
+design.evalTclString(f"read_sdc {setting('flow_sdc')}")
+design.evalTclString(f"source {setting('rc_script')}")
+design.evalTclString(f"set_routing_layers -signal {setting('min_routing_layer')}-{setting('max_routing_layer')}")
+design.evalTclString(f"set_dont_use {{{setting('dont_use')}}}")
+design.evalTclString("estimate_parasitics -placement")
+design.evalTclString("repair_design")
+design.evalTclString("detailed_placement")
+design.evalTclString("check_placement")
+
+design.evalTclString(f"write_db {build}/6_stitch.odb")
