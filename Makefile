@@ -9,7 +9,7 @@ export BUILD_DIR RTL_FILES
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan pdn place check FORCE
+.PHONY: synth scan floorplan pdn place check ci FORCE
 
 synth: $(BUILD_DIR)/1_synth.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -19,6 +19,13 @@ place: $(BUILD_DIR)/5_place.odb
 
 check: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
+
+# continuous integration: sources, bench and mutants, then the flow through placement with its own checks
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/5_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early
 
 # input stamps
 # a fresh checkout gives every file a new time, so each stage is keyed to the content of its inputs and the tools
@@ -52,3 +59,48 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.inputs
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.inputs
 	$(OPENROAD) flow/place.tcl | tee $(BUILD_DIR)/place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.png
+
+.PHONY: stitch cts route final gds
+
+stitch: $(BUILD_DIR)/6_stitch.odb
+cts: $(BUILD_DIR)/7_cts.odb
+route: $(BUILD_DIR)/8_route.odb
+final: $(BUILD_DIR)/final.gds
+gds: final
+
+$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/stitch.py scripts/check_chains.py \
+    constraints/flow.sdc constraints/func.sdc
+$(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/cts.tcl scripts/report_clocks.tcl \
+    scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
+$(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/route.tcl scripts/report_clocks.tcl \
+    scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
+
+$(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/6_stitch.inputs
+	$(OPENROAD_PYTHON) flow/stitch.py | tee $(BUILD_DIR)/stitch.log
+	$(OPENROAD_PYTHON) scripts/check_chains.py $@ $(BUILD_DIR)/chains.txt > $(BUILD_DIR)/chains_check.log
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.inputs
+	$(OPENROAD) flow/cts.tcl | tee $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.inputs
+	$(OPENROAD) flow/route.tcl | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
+	$(OPENROAD) flow/final.tcl | tee $(BUILD_DIR)/final.log
+	$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/final.def $@
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.png
+
+# gate-level checks outside the sign-off command
+.PHONY: xcheck scan-sim
+
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_CHAINS ?= $(BUILD_DIR)/chains.txt
+
+xcheck: $(BUILD_DIR)/1_synth.odb
+	python3 scripts/xcheck.py $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds ;
+
+scan-sim: $(SCAN_NETLIST)
+	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)

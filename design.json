@@ -67,6 +67,7 @@
       "+test=tiles",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=resets +seed=1",
       "+test=resets +seed=3",
       "+test=ahb"
     ]

@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full block. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+and 250 ps setup uncertainty. Placement timing uses ideal clocks and placement parasitics, so hold is shown before
+any hold repair. Cell counts leave out ties and the buffers that synthesis leaves on long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Logic and flop area (um2)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+   * - :doc:`r01_first_placement`
+     - 047224d
+     - placement
+     - 49,264
+     - 807,189
+     - -4.26
+     - -1737.77
+     - not reported
+     - not routed
+     - not routed
+   * - :doc:`r02_mapping_and_size`
+     - ef0ca63 (before the issue-flag change)
+     - placement
+     - 41,774
+     - 780,470
+     - -3.10
+     - -257.54
+     - not reported
+     - not routed
+     - not routed
+   * - :doc:`r03_issue_flags`
+     - ef0ca63
+     - placement
+     - 42,114
+     - 780,731
+     - -0.06
+     - -0.29
+     - -0.72
+     - not routed
+     - not routed
