@@ -10,9 +10,9 @@ block's ports and their behavior are given in the interface specification, and i
 Outline and pins
 ================
 
-The core bounding box is 1.5 times as wide as it is tall. At the estimated cell area it is about 2,820 x 1,880 um
-and the notch about 1,410 x 940 um. These figures are estimates. The outline is fixed at RTL freeze, and the LEF
-view gives the exact outline and pin positions.
+The core bounding box is 1.5 times as wide as it is tall. At the synthesized area of run r03 it is
+3012.96 x 2007.18 um and the notch about 1,506 x 1,004 um. The outline is fixed at RTL freeze, and the LEF view
+gives the exact outline and pin positions.
 
 =================================  ==========================================================  ======
 Edge                               Ports                                                       Pins

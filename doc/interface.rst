@@ -248,7 +248,7 @@ according to the phase of the cycle that begins at A.
 Counted from its issue cycle c0, a candidate that is relocated r times and passes its tests is written to the
 output FIFO at the end of cycle ``c(28r + 28 + TEST_LATENCY)``. When the FIFO is empty, ``kp_valid`` is 1 with
 that keypoint from cycle ``c(28r + 29 + TEST_LATENCY)``. ``TEST_LATENCY`` is the fixed depth of the test pipeline
-(at most 6). Each relocation adds exactly 28 cycles. A candidate that fails its tests is dropped at the end of
+(4 cycles). Each relocation adds exactly 28 cycles. A candidate that fails its tests is dropped at the end of
 cycle ``c(28r + 28 + TEST_LATENCY)``, and one dropped at a decision is dropped at the end of ``c(28r + 27)``.
 
 While the queue holds candidates in REFINE and credits are free, an iteration (a relocation or a new candidate)

@@ -67,7 +67,13 @@ the AHB-Lite slave and pushed into the core domain.
      -
      - about 30,400
 
-The cell counts are estimates for nine solver multipliers and will be replaced by the synthesized figures. The
+The cell counts above are the planning estimates for nine solver multipliers. Trial synthesis gave 49,264 cells
+at nine multipliers and 41,774 at eight, so no count within the accepted range of 8 to 12 comes near the planned
+31,000. The block therefore uses eight multipliers, the count nearest the plan, and its planned size is corrected
+to about 42,000 cells and 0.78 mm\ :sup:`2` of logic and flops (run r03). No function was removed to reach it.
+Most of the difference lies in the solver (about 20,400 cells) and the test unit (about 8,900 cells, mostly the
+exact 36 x 16 edge product), which carry every product and stage register for four cycles as the pipeline
+requires. The
 reference model in Python is bit-exact with the RTL for keypoints, drops and iteration counts. It does not model
 cycles.
 
@@ -316,7 +322,7 @@ ends cycle N and can be used from cycle N + 1.
    * - c28 + TEST_LATENCY
      - keypoint written to the output FIFO, or the candidate dropped by the tests
 
-``TEST_LATENCY`` is the fixed depth of the test pipeline in ``kpr_test``, at most 6 cycles. The test pipeline is
+``TEST_LATENCY`` is the fixed depth of the test pipeline in ``kpr_test``, which is 4 cycles. The test pipeline is
 fully pipelined and gives exactly one result per start.
 
 Register lifetimes
@@ -391,7 +397,7 @@ taken, and the candidates already in slots still finish into the FIFO.
 Solver schedule
 ===============
 
-The solver uses ``MULTIPLIERS`` shared 18 x 18 signed multipliers (M below, 8 to 12, nine by default). A multiplier
+The solver uses ``MULTIPLIERS`` shared 18 x 18 signed multipliers (M below, 8 to 12, eight in this block). A multiplier
 takes operands in cycle t and holds the registered product from cycle t + 2 to the end of t + 5. Products per
 iteration:
 
@@ -670,10 +676,11 @@ for the descriptor block's orientation SRAM. The core area of the L is the cell 
 by the starting utilization of 53%. The ten macros take 10 x 784.48 x 191.34 um = 1,501,024 um\ :sup:`2`. The L
 is three quarters of its bounding box, so a box of height H has ``1.5 H^2 = 4/3 x core area``.
 
-The starting figure for the cell area is the plan's estimate of 0.60 mm\ :sup:`2`, which will be replaced by the
-synthesized area. With it the L core is (0.60 + 1.501) / 0.53 = 3.96 mm\ :sup:`2`, the box is 5.29 mm\ :sup:`2`,
-and H = 1,877 um, so the core bounding box is about 2,820 x 1,880 um and each quadrant about 1,410 x 940 um. These
-sizes are estimates. The outline is recomputed at every synthesis until RTL freeze and then fixed.
+The plan started from an estimated cell area of 0.60 mm\ :sup:`2`, which gave a core bounding box of about
+2,820 x 1,880 um. The synthesized area after scan replacement of run r03 is 0.904 mm\ :sup:`2`, so the L core is
+(0.904 + 1.501) / 0.53 = 4.54 mm\ :sup:`2`, the box is 6.05 mm\ :sup:`2`, and H = 2,007 um. The core bounding
+box is 3012.96 x 2007.18 um, and the re-entrant corner lies at half of each side. The outline is recomputed at
+every synthesis until RTL freeze and then fixed.
 
 Macros
 ------
