@@ -846,3 +846,22 @@ Every run ends with ``BENCH PASS`` as its last line or prints ``BENCH FAIL``.
        progress
 
 The two figures are held to the limits of 4.0 cycles per iteration and 28 cycles per relocation.
+
+Three mutants of the sign-off mutant draw survive the bench. They are listed here because no test at the ports
+reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - bit 15 of the KEYPOINTS counter stuck at 0
+     - the bit is first set by the 32,768th keypoint, which needs about 70 full tiles of candidates and is beyond
+       the bench's time budget
+   * - ``u_gather.late_valid_q`` stuck at 1
+     - the derivative unit and solver then also work on empty issue cycles, whose results the decision ignores
+       because the slot is free, so only power changes
+   * - first stage of the AHB side's core-reset synchronizer stuck at 1
+     - the AHB side sees the core reset end one ``hclk`` cycle earlier, which moves the threshold push and the rise
+       of ``cand_ready`` by one ``hclk`` cycle within the asynchronous uncertainty that the interface allows
