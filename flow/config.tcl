@@ -100,6 +100,7 @@ set repair_utilization 70
 # routing
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+set route_congestion_iterations 20
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5

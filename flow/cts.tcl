@@ -40,8 +40,7 @@ detailed_placement
 
 # constraints against the built tree
 set ::clock_tree_built 1
-set tree_sdc $flow_sdc
-read_sdc $tree_sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -67,7 +67,8 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
+if {[catch {global_route -congestion_report_file $build/route_congestion.rpt \
+        -congestion_iterations $route_congestion_iterations -verbose} message]} {
     write_db $build/8_route_congested.odb
     puts "global route overflows, see $build/route_congestion.rpt"
     error $message
@@ -87,7 +88,10 @@ check_antennas -report_file $build/route_antennas.rpt
 write_db $build/8_route.odb
 
 # routed timing
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/8_route.spef
+read_spef $build/8_route.spef
 report_slack $build/slack_route.txt
 report_clocks $macro_name $bank_slice_pattern $build/clocks_route.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.txt

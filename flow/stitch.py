@@ -190,7 +190,7 @@ for port, indices in chain_plan.items():
     for index, group in zip(indices, regions):
         chains[index] = serpentine(group)
 
-# chain wiring
+# constant driver removal, buffers included
 def remove_constant(output):
     inst = output.getInst()
     output.disconnect()
@@ -205,6 +205,7 @@ def remove_constant(output):
             odb.dbNet_destroy(net)
 
 
+# chain wiring
 scan_in = setting("scan_in_port")
 scan_out = setting("scan_out_port")
 buffer_master = block.getDataBase().findMaster(setting("scan_out_buffer"))

@@ -48,7 +48,7 @@ def reached(net):
             master = inst.getMaster().getName()
             if iterm.getMTerm().getName() == "SCD":
                 found.append((inst.getName(), inversions))
-            elif re.match(r"sg13g2_(buf|inv)_\d+$", master):
+            elif re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$", master):
                 output = [other for other in inst.getITerms() if other.isOutputSignal()][0]
                 if output.getNet() is not None:
                     pending.append((output.getNet(), inversions + master.startswith("sg13g2_inv")))
