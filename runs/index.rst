@@ -49,3 +49,23 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.72
      - not routed
      - not routed
+   * - :doc:`r04_stitch_and_clock_tree`
+     - d622e87
+     - clock tree
+     - 42,144 before the tree
+     - 780,470 before the tree
+     - -0.104
+     - -0.227
+     - 0.000 (slow and fast)
+     - not routed
+     - not routed
+   * - :doc:`r05_global_route_overflow`
+     - d622e87
+     - global route (stopped)
+     - as r04
+     - as r04
+     - -0.55
+     - -19.95
+     - -0.12 slow, -0.14 fast
+     - 90,874
+     - not routed

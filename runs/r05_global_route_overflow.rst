@@ -17,7 +17,7 @@ the hub.
 
 The congestion report lists 13,048 horizontal overflow cells with no capacity left, all over macros, where only
 Metal5 runs east-west. The nets that cross a macro were counted from the pin boxes of the r04 database: 1,751
-signal nets, of which about 1,500 belong to a single bank slice (209 of bank 5, 207 of bank 3, 205 of bank 6, 160
+signal nets, of which about 1,430 belong to a single bank slice (209 of bank 5, 207 of bank 3, 205 of bank 6, 160
 of bank 8). The placer had spread the cells of a slice to both sides of a macro, so their nets must run over it.
 The power grid's stacked vias from TopMetal1 to the macros' Metal4 stripes take a further share of Metal5 over each
 macro (816 via arrays of 5.0 x 2.8 um over bank 9).
