@@ -178,9 +178,17 @@ def serpentine(group):
                     order[i + 1:j + 1] = reversed(order[i + 1:j + 1])
                     improved = True
     group = [group[index] for index in order]
-    if group[-1][-1].getName() in first_stages:
-        group[-2], group[-1] = group[-1], group[-2]
+
+    # scan_out is seen in functional mode too, so the chain ends on a flop that reset defines
+    last = max(index for index, unit in enumerate(group)
+               if unit[-1].getName() not in first_stages and has_reset(unit[-1]))
+    group.append(group.pop(last))
     return [flop for unit in group for flop in unit]
+
+
+def has_reset(flop):
+    source = driver(flop.findITerm("RESET_B").getNet())
+    return source is not None and not source.getInst().getMaster().getName().startswith("sg13g2_tie")
 
 
 chains = {}

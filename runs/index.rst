@@ -69,3 +69,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.12 slow, -0.14 fast
      - 90,874
      - not routed
+   * - :doc:`r06_bank_fences`
+     - (not committed)
+     - placement (failed legalization)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -42,4 +42,11 @@ slow corner comes from long leaf wires in the channels of banks 0 and 1 and from
 loads are off. Hold repair uses the kit's delay cells, which the late kit update bans.
 
 The four-state check of this netlist found ``scan_out[0]`` to ``scan_out[6]`` unknown after reset in functional
-mode, because chains 0 to 6 end on data flops without a reset. This is open.
+mode, in all 292 samples from clk cycle 5 after the release, because chains 0 to 6 ended on data flops without a
+reset.
+
+Stitching now ends every chain on a flop that reset defines. On the r03 placement, restitched, the chain check
+passes and the four-state check ends with::
+
+    XCHECK outputs at the end: tile_ready 1, cand_ready 1, kp_valid 0, hreadyout 1, hresp 0, scan_out 00000000
+    xcheck pass

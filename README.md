@@ -23,13 +23,14 @@ lock,design,bench,coverage,mutants` on that commit). Placement timing uses ideal
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
 | core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | placed WNS -0.06 ns, TNS -0.29 ns | r03 |
-| hold | met at the slow and fast corners | not yet analysed (no clock tree) | |
+| hold | met at the slow and fast corners | 0.000 ns at both corners after the clock tree, before routing | r04 |
+| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.61 to 0.77 ns; clk skew 0.77 ns | r04 |
 | SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r03 |
 | cells | about 31,000 planned | 42,114 (see the specification's sizing) | r03 |
 | utilization | 53% over the L at floorplan | 53.00% (56% after placement) | r03 |
 | outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core | r03 |
 | pins | tile, candidate west; keypoint on the notch edges; AHB south | floorplan check passes | r03 |
-| routing layers | Metal1 to TopMetal1 | not routed yet | |
+| routing | Metal1 to TopMetal1, no overflow | global route overflows by 90,874 over the SRAM arms | r05 |
 | static IR drop | 3% per rail | not analysed yet | |
 | bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | sign-off on ef0ca63 |
 | coverage | 90% of lines and branches | passes | sign-off on ef0ca63 |
@@ -37,12 +38,16 @@ lock,design,bench,coverage,mutants` on that commit). Placement timing uses ideal
 ## What is closed and what is open
 
 Closed: the specification, reference model, RTL of every unit, the self-checking testbench (all runs pass on the
-RTL), coverage and mutants, the flow through placement on the
-L floorplan, and the early constraint check on the placed database.
+RTL), coverage and mutants (27 of 30 caught, three survivors listed in the specification), the flow through
+placement on the L floorplan with placed slow-corner WNS -0.06 ns, the early constraint check on the placed
+database, scan stitching of eight chains (chain check, scan shift simulation and four-state check pass), and the
+clock trees with the early SRAM branch.
 
-Open: scan chain stitching, clock trees, routing, GDS, the complete sign-off run in both modes, power and IR
-drop, and the late kit update as an ECO. The design is not signed off. The open items stand in
-`signoff/pending`.
+Open: routing. Global routing overflows over the SRAM arms because bank-slice cells are placed on both sides of
+their macros, so about 1,430 of their nets cross a macro on Metal5 (r05). Fencing the slices into their channels
+failed in legalization so far (r06). GDS, the complete sign-off run in both modes, power and IR drop, and the late
+kit update as an ECO follow routing. The clk skew of 0.77 ns must also come down before the port-skew check. The
+design is not signed off. The open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Layout of the repository
 
@@ -67,8 +72,11 @@ project's sign-off.
 
 | Command | Does |
 |---|---|
+| `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
+| `make scan-sim` | scan shift simulation through all eight chains of the final netlist |
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement, the floorplan check and the early constraint check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/dundalk_kpr/` |
+| `make route` | scan stitching, clock trees and routing after placement (stops at global route while it overflows) |
 | `make check` | the floorplan and scan check on the placed database |
 | `python3 scripts/gen_schedule.py --check` | the solver schedule check for 7 to 12 multipliers |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
