@@ -15,8 +15,10 @@ The picture is the placed database of run r03 (commit ef0ca63): macros of scales
 
 ## Targets and results
 
-Figures come from commit ef0ca63 (run r03 and the sign-off run `signoff run signoff/dundalk_kpr.toml --only
-lock,design,bench,coverage,mutants` on that commit). Placement timing uses ideal clocks and placement parasitics.
+Each figure names its run. Runs r01 to r03 come from commits up to ef0ca63, r04 and r05 from d622e87 (the
+stitching, clock-tree and routing stages run on an r02 placement in a separate build folder), and the bench
+figures from the sign-off run `signoff run signoff/dundalk_kpr.toml --only lock,design,bench,coverage,mutants` on
+ef0ca63. Placement timing uses ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
