@@ -79,3 +79,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      -
      -
      -
+   * - :doc:`r07_channel_width`
+     - (setting not kept)
+     - global route (stopped)
+     - 42,144
+     - 780,470
+     - -0.04
+     - -0.11
+     -
+     - congested, report limit reached
+     -
