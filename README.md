@@ -47,7 +47,7 @@ clock trees with the early SRAM branch.
 
 Open: routing. Global routing overflows over the SRAM arms because bank-slice cells are placed on both sides of
 their macros, so about 1,430 of their nets cross a macro on Metal5 (r05). Fencing the slices into their channels
-failed in legalization so far (r06). GDS, the complete sign-off run in both modes, power and IR drop, and the late
+failed in legalization so far (r06), and wider channels gave no clear gain (r07). GDS, the complete sign-off run in both modes, power and IR drop, and the late
 kit update as an ECO follow routing. The clk skew of 0.77 ns must also come down before the port-skew check. The
 design is not signed off. The open items stand in `signoff/pending`, each with its figure and cause.
 
