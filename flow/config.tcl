@@ -57,7 +57,7 @@ set free_supply_layer Metal5
 set rail_width 0.44
 set strap_width 5.0
 set strap_spacing 5.0
-set strap_pitch 30.0
+set strap_pitch 60.0
 set strap_offset 10.0
 
 # placement

@@ -89,3 +89,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      -
      - congested, report limit reached
      -
+   * - :doc:`r08_strap_pitch`
+     - this commit's parent
+     - global route (stopped)
+     - 42,144
+     - 780,470
+     - -0.06
+     - -0.29
+     -
+     - 55,481 (76,200 at 30 um)
+     -

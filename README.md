@@ -32,7 +32,7 @@ ef0ca63. Placement timing uses ideal clocks and placement parasitics.
 | utilization | 53% over the L at floorplan | 53.00% (56% after placement) | r03 |
 | outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core | r03 |
 | pins | tile, candidate west; keypoint on the notch edges; AHB south | floorplan check passes | r03 |
-| routing | Metal1 to TopMetal1, no overflow | global route overflows by 90,874 over the SRAM arms | r05 |
+| routing | Metal1 to TopMetal1, no overflow | global route overflows by 55,481 over the SRAM arms (ideal clocks) | r08 |
 | static IR drop | 3% per rail | not analysed yet | |
 | bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | sign-off on ef0ca63 |
 | coverage | 90% of lines and branches | passes | sign-off on ef0ca63 |
@@ -47,7 +47,8 @@ clock trees with the early SRAM branch.
 
 Open: routing. Global routing overflows over the SRAM arms because bank-slice cells are placed on both sides of
 their macros, so about 1,430 of their nets cross a macro on Metal5 (r05). Fencing the slices into their channels
-failed in legalization so far (r06), and wider channels gave no clear gain (r07). GDS, the complete sign-off run in both modes, power and IR drop, and the late
+failed in legalization so far (r06), wider channels gave no clear gain (r07), and a TopMetal1 strap
+pitch of 60 um in place of 30 um cut the overflow by 27% to 55,481 (r08). GDS, the complete sign-off run in both modes, power and IR drop, and the late
 kit update as an ECO follow routing. The clk skew of 0.77 ns must also come down before the port-skew check. The
 design is not signed off. The open items stand in `signoff/pending`, each with its figure and cause.
 
