@@ -90,7 +90,7 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - congested, report limit reached
      -
    * - :doc:`r08_strap_pitch`
-     - this commit's parent
+     - 342ad96
      - global route (stopped)
      - 42,144
      - 780,470
