@@ -768,7 +768,9 @@ are the block's supply pins for the chip's TopMetal2 grid. No wire of the block 
 turn their Metal4 supply stripes east-west, so the TopMetal1 straps reach them with stacked vias through Metal5.
 Metal5 carries no supply over the macros and stays free for the read buses. Every macro is crossed by at least two
 straps of each net, so no macro depends on one column of vias. With macros 191.34 um wide this limits the pitch of
-each net's straps to 95 um.
+each net's straps to 95 um. The straps are 5 um wide at a pitch of 60 um for each net. Every strap crossing
+carries a via stack through the signal layers, and a pitch of 30 um cost 27% more global-route overflow (run
+r08).
 
 Static drop is held to 3% per rail (36 mV at the nominal 1.2 V), measured from feed points where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps, at the pitch that the integration notes assume. The chip
