@@ -91,6 +91,30 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/final.def $@
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.png
 
+# sign-off
+# the command judges the routed block; the project's own scripts cover scan, four-state reset, floorplan and clocks
+.PHONY: signoff
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/scan_sim.py $(BUILD_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
+	python3 scripts/xcheck.py $(BUILD_DIR)/final.v || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt || status=1; \
+	$(OPENROAD_PYTHON) scripts/feed_points.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/feeds.toml && \
+	    cmp $(BUILD_DIR)/feeds.toml signoff/$(DESIGN).feeds.toml || status=1; \
+	for corner in slow typ fast; do \
+	    CORNER=$$corner $(OPENROAD) scripts/report_clock_corner.tcl > $(BUILD_DIR)/clocks_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# feed points of the chip grid, committed for the sign-off configuration
+.PHONY: feeds
+feeds: $(BUILD_DIR)/4_pdn.odb
+	$(OPENROAD_PYTHON) scripts/feed_points.py $< signoff/$(DESIGN).feeds.toml
+
 # gate-level checks outside the sign-off command
 .PHONY: xcheck scan-sim
 

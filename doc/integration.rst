@@ -89,11 +89,12 @@ Power
 =====
 
 The supply pins of the block are its vertical TopMetal1 straps of VDD and VSS. Static IR drop within the block is
-held to 3% per rail, measured from feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-The analysis assumes that the chip grid has horizontal TopMetal2 straps of VDD and VSS every 200 um across the
-block, each connected to every block strap of its net that it crosses. The chip grid's own drop from the supply pads
-to those feed points is outside the block's 3% and belongs to the chip's share of the drop budget. A chip grid at
-the same or a finer pitch keeps the block within its share, and a coarser one needs the block analyzed again.
+held to 3% per rail, measured from feed points where the chip's TopMetal2 straps cross the block's TopMetal1
+straps. The analysis assumes that the chip grid has horizontal TopMetal2 straps of VDD and VSS every 200 um across
+the block, each connected to every block strap of its net that it crosses. The first pair is taken 100 um above the
+south edge of the core, and both nets are fed at the height of each pair. The chip grid's own drop from the supply
+pads to those feed points is outside the block's 3% and belongs to the chip's share of the drop budget. A chip grid
+at the same or a finer pitch keeps the block within its share, and a coarser one needs the block analyzed again.
 
 
 Hand-off views

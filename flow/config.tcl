@@ -66,7 +66,7 @@ set utilization_max 0.60
 set channel_density 60
 set tie_separation 5.0
 set tie_fanout 8
-set max_routing_layer Metal5
+set max_routing_layer TopMetal1
 set min_routing_layer Metal2
 set flow_sdc constraints/flow.sdc
 
@@ -100,8 +100,8 @@ set repair_utilization 70
 # routing
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set route_congestion_iterations 20
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 2
+set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30

@@ -99,3 +99,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      -
      - 55,481 (76,200 at 30 um)
      -
+   * - :doc:`r09_topmetal1_signals`
+     - (this commit)
+     - global route (trials)
+     - 42,144
+     - 780,470
+     - -0.70 at global route
+     -
+     -
+     - 84 (55,481 before)
+     -
