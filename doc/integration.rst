@@ -24,7 +24,8 @@ inner edges of the notch           ``kp_*``, near the re-entrant corner         
 =================================  ==========================================================  ======
 
 Pins on vertical edges are on Metal3 and pins on horizontal edges on Metal2. The block routes signals on Metal2 to
-Metal5 and its supply on TopMetal1, and it leaves TopMetal2 to the chip.
+TopMetal1 and its supply on TopMetal1, and it leaves TopMetal2 to the chip. Signal wires on TopMetal1 run between
+the supply straps, mostly over the macros.
 
 Notch
 -----

@@ -766,7 +766,8 @@ Power grid
 Standard-cell rows are supplied by Metal1 rails. Vertical TopMetal1 straps of VDD and VSS cross the whole core and
 are the block's supply pins for the chip's TopMetal2 grid. No wire of the block is above TopMetal1. Upright macros
 turn their Metal4 supply stripes east-west, so the TopMetal1 straps reach them with stacked vias through Metal5.
-Metal5 carries no supply over the macros and stays free for the read buses. Every macro is crossed by at least two
+Metal5 carries no supply over the macros and stays free for the read buses. The stacks onto the macros use a
+single cut, so that their Metal5 pads leave most Metal5 tracks free where east-west signals cross a strap. Every macro is crossed by at least two
 straps of each net, so no macro depends on one column of vias. With macros 191.34 um wide this limits the pitch of
 each net's straps to 95 um. The straps are 5 um wide at a pitch of 60 um for each net. Every strap crossing
 carries a via stack through the signal layers, and a pitch of 30 um cost 27% more global-route overflow (run
@@ -775,6 +776,17 @@ r08).
 Static drop is held to 3% per rail (36 mV at the nominal 1.2 V), measured from feed points where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps, at the pitch that the integration notes assume. The chip
 grid's own drop above those points is the chip's share of the limit.
+
+
+Routing
+=======
+
+Signals are routed on Metal2 to TopMetal1. Over a macro only Metal5 runs east-west and only TopMetal1 runs
+north-south, so the nets that the placer leaves across a strip use these two layers. The global router derates
+Metal2 by 40%, Metal3 by 30% and TopMetal1 by 15% for pin access and the supply straps, and Metal4 and Metal5 not
+at all, because their capacity over the macros is the one that binds (run r09). The bank slices are placed where
+their hub connections pull them, partly outside their channels. Moving them into the channels after placement
+made the channels carry every slice-to-hub wire north-south and raised the overflow more than twentyfold.
 
 
 Test

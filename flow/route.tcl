@@ -76,13 +76,12 @@ estimate_parasitics -global_routing
 report_slack $build/slack_global_route.txt
 
 # antenna repair
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement
 
 # detailed route
 set_thread_count $route_threads
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 write_db $build/8_route.odb
 

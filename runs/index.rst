@@ -100,7 +100,7 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - 55,481 (76,200 at 30 um)
      -
    * - :doc:`r09_topmetal1_signals`
-     - (this commit)
+     - ff4ee9a
      - global route (trials)
      - 42,144
      - 780,470

@@ -1,0 +1,214 @@
+source flow/config.tcl
+source scripts/report_clocks.tcl
+source scripts/report_slack.tcl
+set frozen $::env(BUILD_DIR)
+set eco $::env(ECO_DIR)
+set kit $::env(KIT_UPDATE_DIR)
+file mkdir $eco
+set_thread_count $threads
+read_db $frozen/final.odb
+
+# updated kit
+define_corners slow fast
+set updated 0
+foreach corner {slow fast} libs [list $slow_libs $fast_libs] {
+    foreach lib $libs {
+        if {[file dirname $lib] eq "$cell_dir/lib"} {
+            set lib $kit/[file tail $lib]
+            incr updated
+        }
+        read_liberty -corner $corner $lib
+    }
+}
+if {$updated != 2} {
+    error "expected one updated cell library for each corner, read $updated"
+}
+set stream [open $kit/banned.txt]
+set banned [split [string trim [read $stream]]]
+close $stream
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [concat $dont_use $banned]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# parasitics at both corners
+# sign-off times the slow corner with 12% more capacitance and the fast one with 12% less when it extracts with
+# the kit's rules, so each corner reads its own copy of the SPEF with that unit
+define_process_corner -ext_model_index 0 X
+proc read_parasitics {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "$spef has no capacitance unit of 1 PF"
+        }
+        set path [file rootname $spef]_$corner.spef
+        set stream [open $path w]
+        puts -nonewline $stream $scaled
+        close $stream
+        read_spef -corner $corner $path
+    }
+}
+
+# frozen layout under the updated kit
+remove_fillers
+read_parasitics $kit/IHP_rcx_patterns.rules $eco/frozen.spef
+report_slack $eco/slack_frozen_updated.txt
+
+# start state
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+# banned cells
+# sg13g2_sdfbbp_1 has no drive-2 twin, so one in the frozen netlist stops the ECO. The delay cells become
+# sg13g2_buf_2 in place, and hold repair then adds buffers where the delay is short.
+set replacements {
+    sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_buf_1 sg13g2_buf_2
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+    sg13g2_dlygate4sd2_1 sg13g2_buf_2
+    sg13g2_dlygate4sd3_1 sg13g2_buf_2
+}
+global_route -start_incremental -allow_congestion
+set swapped [dict create]
+set unmatched {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} continue
+    if {![dict exists $replacements $master]} {
+        lappend unmatched "[$inst getName] ($master)"
+        continue
+    }
+    set target [dict get $replacements $master]
+    if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+        error "[$inst getName] can't become $target"
+    }
+    dict incr swapped "$master to $target"
+}
+if {[llength $unmatched]} {
+    error "no allowed equivalent for [llength $unmatched] instances, first [lindex $unmatched 0]"
+}
+dict for {change count} $swapped {
+    puts "swapped $count $change"
+}
+report_slack $eco/slack_swapped.txt
+
+# repair against the flow's margins
+repair_design -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# legalize changed cells only
+proc lock_placed {free} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    }
+}
+set locked [lock_placed $changed]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of touched nets
+# a net is touched when one of its cells is new or resized, or when repair changed its pins
+set touched [dict create]
+foreach inst [dict values $changed] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco changed [dict size $changed] instances and destroyed the wires of $destroyed nets"
+global_route -end_incremental -allow_congestion
+global_connect
+
+# detailed route of the touched nets
+detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+
+# antenna repair
+# every placed cell is locked, because the repair legalizes the whole block around its diodes
+set locked [lock_placed {}]
+set rounds 0
+while {[check_antennas -report_file $eco/antennas.rpt] && $rounds < $antenna_iterations} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+    incr rounds
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# filler
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $eco/final.odb
+write_def $eco/final.def
+write_verilog $eco/final.v
+
+# routed timing under the updated kit
+read_parasitics $kit/IHP_rcx_patterns.rules $eco/final.spef
+report_slack $eco/slack_eco.txt
+report_clocks $macro_name $bank_slice_pattern $eco/clocks_eco.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $eco/eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $eco/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco/eco_timing.txt
+
+source eco/check_banned.tcl
