@@ -2,11 +2,11 @@
 Dundalk-KPR design review
 =========================
 
-The plan was checked against the requirements by working concrete cases through it, and every fault below was
-shown with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and
-rows O1 to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules. Every
-fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or
-goal that fails without a change of plan, and low for a rare and bounded error.
+The plan was checked against the requirements by working concrete cases through it, and every fault below was shown
+with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and rows O1
+to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, and row P1 the
+routing of the strips. Every fix is part of the specification. Severity is high for wrong output, lost data or a
+hang, medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,11 @@ goal that fails without a change of plan, and low for a rare and bounded error.
      - The core reset synchronizer has no asynchronous clear, so the internal reset asserts and releases on
        ``clk`` edges.
      - ``+test=core_reset``, recovery and removal checks of the synchronized reset
+   * - P1
+     - With signals on Metal2 to Metal5, a net that crosses a strip has only Metal5 east-west and no layer
+       north-south, and the via stacks onto the macros leave each Metal5 gcell under a strap about half its
+       tracks. The placed block overflowed by 55,481 at global route (r08).
+     - high
+     - Signals route on Metal2 to TopMetal1, as the specification allows, the stacks onto the macros use a single
+       cut, and the global router derates Metal4 and Metal5 by nothing.
+     - global route and detailed route of runs r09 and r10, the routing check of the sign-off run

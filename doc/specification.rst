@@ -813,11 +813,12 @@ is applied by script to a run-time copy of the installed kit at build time, and 
 database as an ECO that closes against the same targets. Two results count. No banned cell remains in the ECO
 netlist, and the outline, macro placement and pins are unchanged from the frozen design.
 
-Scan replacement maps every flop to a drive-2 scan flop (``sg13g2_sdfrbp_2`` or ``sg13g2_sdfrbpq_2``) from the
-first synthesis, so the ECO finds no banned flop. The delay cells and ``sg13g2_buf_1`` that hold repair places in
-the frozen design are replaced by ``sg13g2_buf_2`` chains, and ``sg13g2_buf_2`` is one site wider than
-``sg13g2_buf_1``, so the frozen placement leaves room in the rows around the hold buffers. The frozen design keeps
-at least 150 ps of setup slack at the slow corner. This margin is an estimate of the slowdown that 10% more wire
+Synthesis maps most flops to drive-1 cells, and scan replacement keeps the drive, so the frozen design holds about
+8,500 ``sg13g2_sdfrbpq_1`` flops. Repair adds ``sg13g2_buf_1`` fanout buffers and hold repair adds delay cells.
+The ECO replaces each flop by its drive-2 version, which is 0.48 um wider, each ``sg13g2_buf_1`` by
+``sg13g2_buf_2`` and each delay cell by ``sg13g2_buf_2`` before hold is repaired again. At 53% utilization the
+rows have room for the wider cells, which legalization places with the unchanged cells locked. The flow repairs
+setup to a margin of 150 ps at the slow corner. This margin is an estimate of the slowdown that 10% more wire
 capacitance causes on a path of about 7.8 ns, of which wire load is taken to cause at most 1.5 ns, and the ECO run
 measures the slack actually lost.
 

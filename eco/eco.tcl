@@ -179,6 +179,7 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # detailed route of the touched nets
+set_thread_count $route_threads
 detailed_route -output_drc $eco/route_drc.rpt -verbose 1
 
 # antenna repair
