@@ -69,23 +69,27 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# wires of every net whose pins changed
-# removing a buffer merges its two nets and their wires, which the detailed router can't read back, so every net
-# whose pins differ from before the repair is routed again
+# every wire is routed again from the global route guides
+# after a repair the detailed router misreads its own off-grid access to the macro and port pins on some nets
+# (DRT-1010), so the wires are destroyed and the guides kept
 set dirty 0
 dict for {name pins} [net_pins $block] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        incr dirty
     }
-    incr dirty
 }
 puts "repair changed $changed instances and $dirty nets"
 global_route -end_incremental -allow_congestion
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_connect
 
-# detailed route of the changed nets
+# detailed route
 set_thread_count $route_threads
 detailed_route -output_drc $build/repair_drc.rpt -verbose 1
 
