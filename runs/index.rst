@@ -109,3 +109,33 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      -
      - 84 (55,481 before)
      -
+   * - :doc:`r10_first_route`
+     - 3e96348
+     - detailed route
+     - 42,144
+     - 780,891
+     - -0.449
+     - -4.579
+     - -0.187 slow, -0.119 fast
+     - 4
+     - 0 (router)
+   * - :doc:`r11_post_route_repair`
+     - beaf768
+     - repair and full reroute
+     - 42,144
+     - 780,891
+     - -0.774
+     - -5.802
+     - 0.000 slow, -0.033 fast
+     -
+     - 0 (router)
+   * - :doc:`r12_first_signoff`
+     - beaf768, b0a8227
+     - sign-off
+     - 42,112
+     - 1,196,085 placed cell area
+     - -0.843
+     - -8.343
+     - -0.036 func fast, -0.057 shift fast
+     -
+     - 768 (kit deck)

@@ -2,7 +2,7 @@
 r10: first detailed route
 ==============================
 
-The flow of commit ff4ee9a ran from synthesis to a detailed route on the r09 settings, with signals on Metal2 to
+The flow of commit 3e96348 ran from synthesis to a detailed route on the r09 settings, with signals on Metal2 to
 TopMetal1 and single-cut via stacks onto the macros. This is also the netlist of the RTL freeze.
 
 RTL freeze

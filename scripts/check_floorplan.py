@@ -92,14 +92,32 @@ result("utilization now", now < number("utilization_max"), f"{100 * now:.2f} %")
 in_notch = [inst.getName() for inst in block.getInsts()
             if overlaps(inst.getBBox(), die_corner_x, die_corner_y, die.xMax(), die.yMax())]
 result("notch free of cells", not in_notch, f"{len(in_notch)} cells" + (f", first {in_notch[0]}" if in_notch else ""))
+# routed segments, read point by point because the wire's bounding box is not reachable from Python
+def wire_in_box(wire, x0, y0, x1, y1):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return False
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            start = previous or point
+            if (min(start[0], point[0]) < x1 and x0 < max(start[0], point[0])
+                    and min(start[1], point[1]) < y1 and y0 < max(start[1], point[1]) + 1):
+                return True
+            previous = point
+
+
 shapes = 0
 for net in block.getNets():
     for wire in net.getSWires():
         shapes += sum(1 for box in wire.getWires() if overlaps(box, die_corner_x, die_corner_y, die.xMax(), die.yMax()))
-    if net.getWire() is not None:
-        wire_box = net.getWire().getBBox()
-        if wire_box is not None and overlaps(wire_box, die_corner_x, die_corner_y, die.xMax(), die.yMax()):
-            shapes += 1
+    if net.getWire() is not None and wire_in_box(net.getWire(), die_corner_x, die_corner_y, die.xMax(), die.yMax()):
+        shapes += 1
 result("notch free of wires", shapes == 0, f"{shapes} shapes")
 
 

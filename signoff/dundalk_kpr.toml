@@ -99,3 +99,28 @@ workload = "test=workload"
 # the kit's extra DRC rules take over an hour on this die, and a release of a block this size leaves them out too
 [decks]
 extra_rules = false
+
+# ports that the function leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cand_data[20]", "cand_data[21]", "cand_data[22]", "cand_data[23]", "cand_data[24]", "cand_data[25]",
+         "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]"]
+reason = "bits 31:20 of the candidate word are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every access is a 32-bit access to the word at haddr[11:2], and only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+         "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+         "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field reaches above bit 15, and writes to the upper bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[26]",
+         "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "only the ID register has upper bits, and these are 0 in its value 0x4B505231 and in every other register"

@@ -8,49 +8,54 @@ times), and sends keypoints that pass the contrast and edge-ratio tests to the d
 iteration every four cycles of its 120 MHz clock. The block is hardened flat as `dundalk_kpr` on IHP SG13G2 in an
 L-shaped outline, with an AHB-Lite slave at 60 MHz for its thresholds, status and counters.
 
-![placed layout](runs/placement.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed database of run r03 (commit ef0ca63): macros of scales 0 to 2 in the south arm, scales
-3 and 4 in the west arm, logic in the corner quadrant, the notch to the north-east.
+The picture is the routed and filled database of run r11: macros of scales 0 to 2 in the south arm, scales 3 and 4
+in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 ## Targets and results
 
-Each figure names its run. Runs r01 to r03 come from commits up to ef0ca63, r04 and r05 from d622e87 (the
-stitching, clock-tree and routing stages run on an r02 placement in a separate build folder), and the bench
-figures from the sign-off run `signoff run signoff/dundalk_kpr.toml --only lock,design,bench,coverage,mutants` on
-ef0ca63. Placement timing uses ideal clocks and placement parasitics.
+Each figure names its run. Run r10 comes from commit 3e96348, r11 from beaf768, and the sign-off run r12
+(`make signoff`) judged the r11 database with the configuration of b0a8227. The flow at later commits has not been
+through sign-off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
-| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | placed WNS -0.06 ns, TNS -0.29 ns | r03 |
-| hold | met at the slow and fast corners | 0.000 ns at both corners after the clock tree, before routing | r04 |
-| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.61 to 0.77 ns; clk skew 0.77 ns | r04 |
-| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r03 |
-| cells | about 31,000 planned | 42,114 (see the specification's sizing) | r03 |
-| utilization | 53% over the L at floorplan | 53.00% (56% after placement) | r03 |
-| outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core | r03 |
-| pins | tile, candidate west; keypoint on the notch edges; AHB south | floorplan check passes | r03 |
-| routing | Metal1 to TopMetal1, no overflow | global route overflows by 55,481 over the SRAM arms (ideal clocks) | r08 |
-| static IR drop | 3% per rail | not analysed yet | |
-| bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | sign-off on ef0ca63 |
-| coverage | 90% of lines and branches | passes | sign-off on ef0ca63 |
+| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.843 ns at the slow corner (32 endpoints, all from `cand_valid`), +1.22 ns typical, +2.39 ns fast | r12 |
+| hold | met at the slow and fast corners | -0.036 ns at the fast corner (4 endpoints), +0.063 ns slow; -0.057 ns in shift mode | r12 |
+| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.54 to 0.87 ns at the slow corner; `clk` skew 0.879 ns, port skew 0.293 ns | r11, r12 |
+| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r10 |
+| cells | about 31,000 planned | 42,114 after synthesis and scan (see the specification's sizing) | r10 |
+| utilization | 53% over the L at floorplan | 53.00% | r10 |
+| outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core, frozen | r10 |
+| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r12 |
+| routing | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1, 0 router violations, no antenna violation; 768 DRC markers (off-grid via stacks onto the macros) | r11, r12 |
+| static IR drop | 3% per rail | 0.70 mV (0.058%) from feed points every 200 um | r12 |
+| bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | CI |
+| coverage | 90% of lines and branches | passes | CI |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model, RTL of every unit, the self-checking testbench (all runs pass on the
-RTL), coverage and mutants (27 of 30 caught, three survivors listed in the specification), the flow through
-placement on the L floorplan with placed slow-corner WNS -0.06 ns, the early constraint check on the placed
-database, scan stitching of eight chains (chain check, scan shift simulation and four-state check pass), and the
-clock trees with the early SRAM branch.
+Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on
+the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains (the scan shift
+simulation passes on the final netlist), the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1
+with no router or antenna violation, the GDS, and a complete sign-off run in both modes at three corners (r12).
+That run passes equivalence with the synthesized netlist, crossings, placement, macros, power grid, routing,
+antennas, power (45.2 mW), static drop (0.058%), LVS, corners, parasitics, constraints and goals. The RTL is frozen
+at r10, with the outline given there.
 
-Open: routing. Global routing overflows over the SRAM arms because bank-slice cells are placed on both sides of
-their macros, so about 1,430 of their nets cross a macro on Metal5 (r05). Fencing the slices into their channels
-failed in legalization so far (r06), wider channels gave no clear gain (r07), and a TopMetal1 strap
-pitch of 60 um in place of 30 um cut the overflow by 27% to 55,481 (r08). GDS, the complete sign-off run in both modes, power and IR drop, and the late
-kit update as an ECO follow routing. The clk skew of 0.77 ns must also come down before the port-skew check. The
-design is not signed off. The open items stand in `signoff/pending`, each with its figure and cause.
+Open, each in `signoff/pending` with its figure: setup at the slow corner (-0.843 ns on the `cand_valid` paths,
+where hold repair put a delay cell on the port), hold at the fast corner and in shift mode (-0.057 ns at most),
+clock-pin slew at the typical corner, slew, capacitance, fanout and port buffers, DRC (768 off-grid markers at the
+single-cut via stacks onto the macros, which the floorplan check also counts as Metal5 supply over the macros), and
+41 registers whose next state the RTL check finds different from the RTL. The flow at the latest commit goes
+back to full via arrays onto the macros, repairs timing before the detailed route, splits clock buffers over the
+fanout limit and buffers every port. These changes have not been through sign-off yet, and the shift-mode hold
+at the reset synchronizer and the RTL check are not addressed. The sign-off run did not
+start from a clean checkout, the kit's extra DRC rules are left out as at a release of this size, and the late kit
+update is prepared (`eco/`, `signoff/dundalk_kpr_eco.toml`) but has not run. The design is not signed off.
 
 ## Layout of the repository
 
@@ -62,10 +67,11 @@ design is not signed off. The open items stand in `signoff/pending`, each with i
 | `tests/cases/` | generated bench inputs and expected outputs |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's `flow.sdc` |
 | `flow/` | OpenROAD Tcl stages and OpenDB Python scripts, settings in `flow/config.tcl` |
-| `scripts/` | schedule generator, floorplan check |
+| `scripts/` | schedule generator and the project's own checks (floorplan, chains, scan shift, four-state, clocks, feed points) |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records, the layout picture and the recorded sign-off figures (`signoff.csv`) |
+| `eco/` | late kit update and its ECO script, prepared and not run yet |
 
 ## Tools and use
 
@@ -75,13 +81,17 @@ project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
-| `make scan-sim` | scan shift simulation through all eight chains of the final netlist |
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement, the floorplan check and the early constraint check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/dundalk_kpr/` |
-| `make route` | scan stitching, clock trees and routing after placement (stops at global route while it overflows) |
+| `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair |
+| `make final` | fill, the final database, netlist and GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner) |
 | `make check` | the floorplan and scan check on the placed database |
+| `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
+| `make scan-sim` | scan shift simulation through all eight chains of the final netlist |
+| `make feeds` | writes the chip grid's feed points (`signoff/dundalk_kpr.feeds.toml`) from the power grid |
 | `python3 scripts/gen_schedule.py --check` | the solver schedule check for 7 to 12 multipliers |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `python3 eco/kit_update.py` | writes the late kit update into `build/kit_update/` (the ECO itself has not run yet) |
 
 `build/` holds every result and is never committed.
