@@ -60,12 +60,11 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.inputs
 	$(OPENROAD) flow/place.tcl | tee $(BUILD_DIR)/place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.png
 
-.PHONY: stitch cts route repair final gds
+.PHONY: stitch cts route final gds
 
 stitch: $(BUILD_DIR)/6_stitch.odb
 cts: $(BUILD_DIR)/7_cts.odb
 route: $(BUILD_DIR)/8_route.odb
-repair: $(BUILD_DIR)/9_repair.odb
 final: $(BUILD_DIR)/final.gds
 gds: final
 
@@ -75,9 +74,7 @@ $(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/cts.tc
     scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/route.tcl scripts/report_clocks.tcl \
     scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
-$(BUILD_DIR)/9_repair.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/repair.tcl scripts/report_clocks.tcl \
-    scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/9_repair.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
 
 $(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/6_stitch.inputs
 	$(OPENROAD_PYTHON) flow/stitch.py | tee $(BUILD_DIR)/stitch.log
@@ -88,9 +85,6 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.inputs
 
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.inputs
 	$(OPENROAD) flow/route.tcl | tee $(BUILD_DIR)/route.log
-
-$(BUILD_DIR)/9_repair.odb: $(BUILD_DIR)/9_repair.inputs
-	$(OPENROAD) flow/repair.tcl | tee $(BUILD_DIR)/repair.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(OPENROAD) flow/final.tcl | tee $(BUILD_DIR)/final.log

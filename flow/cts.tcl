@@ -36,6 +36,46 @@ foreach pin $macro_pins {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -repair_clock_nets
+
+# clock buffers over the fanout limit
+# the tree builder gives a small gated net one root buffer for all its sinks (16 on some landing-register gates),
+# so the sinks are split by position into groups of the cluster size, each behind a copy of the buffer
+set splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $iterm]
+        }
+    }
+    if {[llength $loads] <= $clock_cluster_size} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first $clock_cluster_size} {$first < [llength $loads]} {incr first $clock_cluster_size} {
+        set group [lrange $loads $first [expr {$first + $clock_cluster_size - 1}]]
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$first]
+        set group_net [odb::dbNet_create $block [$net getName]_split$first]
+        $group_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $group_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            set iterm [lindex $load 1]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr splits
+    }
+}
+puts "clock buffers added for the fanout limit: $splits"
 detailed_placement
 
 # constraints against the built tree

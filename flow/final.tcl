@@ -1,7 +1,7 @@
 source flow/config.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
-read_db $build/9_repair.odb
+read_db $build/8_route.odb
 foreach lib $slow_libs {
     read_liberty $lib
 }

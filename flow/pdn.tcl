@@ -23,9 +23,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # macro supply
 # upright macros turn their Metal4 stripes east-west, so the straps drop onto them with stacked vias and Metal5
 # stays free for signals over the macros
-# single cuts keep the Metal5 pads of these stacks small, since horizontal signals over the macros have only Metal5
 define_pdn_grid -name sram -macro -cells $macro_name -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 # a strap that only grazes the end of a macro supply stripe gets no via, and the warning for each is noise
 suppress_message PDN 110

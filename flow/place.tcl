@@ -45,7 +45,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# electrical repair
+# port buffers and electrical repair
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

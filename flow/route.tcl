@@ -75,6 +75,18 @@ write_db $build/8_global_route.odb
 estimate_parasitics -global_routing
 report_slack $build/slack_global_route.txt
 
+# repair on global-route parasitics
+# a repair after detailed routing needs the whole block routed again (runs/r11), so it is done here
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_slack $build/slack_global_route_repair.txt
+
 # antenna repair
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement
@@ -82,6 +94,14 @@ check_placement
 # detailed route
 set_thread_count $route_threads
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# antenna repair on the routed wires
+# each round inserts diodes where the routed wires break the ratio, then routes the changed nets again
+for {set round 0} {$round < $antenna_iterations} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $build/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $build/route_antennas.rpt
 write_db $build/8_route.odb
 
@@ -94,3 +114,4 @@ report_slack $build/slack_route.txt
 report_clocks $macro_name $bank_slice_pattern $build/clocks_route.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/route_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/route_timing.txt

@@ -24,6 +24,6 @@ foreach lib $libs {
 }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-read_spef $build/9_repair.spef
+read_spef $build/8_route.spef
 set_propagated_clock [all_clocks]
 report_clocks $macro_name $bank_slice_pattern $build/clocks_$corner.txt
