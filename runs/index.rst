@@ -139,3 +139,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.036 func fast, -0.057 shift fast
      -
      - 768 (kit deck)
+   * - :doc:`r13_full_via_arrays`
+     - c211803
+     - detailed route (stopped)
+     - 42,144
+     - 780,891
+     - +0.068 at global route after repair
+     -
+     - +0.050 at global route after repair
+     - 35
+     - 7,421 after 9 iterations (router)

@@ -241,15 +241,20 @@ result("nothing above the top layer", not above and max_signal <= top,
 supply_pins = {box.getTechLayer().getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
                for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()}
 result("supply pins", supply_pins == {setting("top_layer")}, " ".join(sorted(supply_pins)) or "none")
+# the pads and patches of the via stacks onto the macros are part of the stacks, so only shapes longer than a
+# strap is wide count as supply wires
 metal5_over_macros = 0
+strap_width = round(number("strap_width") * units)
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
         continue
     for wire in net.getSWires():
         for box in wire.getWires():
-            if not box.isVia() and box.getTechLayer().getName() == setting("free_supply_layer"):
+            if (not box.isVia() and box.getTechLayer().getName() == setting("free_supply_layer")
+                    and max(box.getDX(), box.getDY()) > strap_width):
                 metal5_over_macros += sum(1 for inst in macros if overlaps(box, *corners(inst.getBBox())))
-result(f"no {setting('free_supply_layer')} supply over the macros", metal5_over_macros == 0, f"{metal5_over_macros} shapes")
+result(f"no {setting('free_supply_layer')} supply wire over the macros", metal5_over_macros == 0,
+       f"{metal5_over_macros} shapes")
 
 # scan
 flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]

@@ -50,10 +50,10 @@ Open, each in `signoff/pending` with its figure: setup at the slow corner (-0.84
 where hold repair put a delay cell on the port), hold at the fast corner and in shift mode (-0.057 ns at most),
 clock-pin slew at the typical corner, slew, capacitance, fanout and port buffers, DRC (768 off-grid markers at the
 single-cut via stacks onto the macros, which the floorplan check also counts as Metal5 supply over the macros), and
-41 registers whose next state the RTL check finds different from the RTL. The flow at the latest commit goes
-back to full via arrays onto the macros, repairs timing before the detailed route, splits clock buffers over the
-fanout limit and buffers every port. These changes have not been through sign-off yet, and the shift-mode hold
-at the reset synchronizer and the RTL check are not addressed. The sign-off run did not
+41 registers whose next state the RTL check finds different from the RTL. The flow at the latest commit moves the
+off-grid single cuts onto the grid (full via arrays did not route, r13), repairs timing before the detailed route,
+splits clock buffers over the fanout limit and buffers every port. These changes have not been through sign-off
+yet, and the shift-mode hold at the reset synchronizer and the RTL check are not addressed. The sign-off run did not
 start from a clean checkout, the kit's extra DRC rules are left out as at a release of this size, and the late kit
 update is prepared (`eco/`, `signoff/dundalk_kpr_eco.toml`) but has not run. The design is not signed off.
 
