@@ -19,8 +19,9 @@ described the unrouted block. The checks that failed on the layout itself:
      - 41 of 8,700 registers' next states differ from the RTL (``u_test.u_edge`` product bits 53 and 52, sum and
        carry bits of solver multiplier 7). ``equiv`` proves all 8,511 registers of the final netlist equal to the
        synthesized one, and ``gatesim`` passes on both netlists, so the difference arises in synthesis. Both
-       registers named sit behind operands whose top bits are constant, which points at constant or merged
-       flops, but this is not confirmed.
+       registers named sit behind operands whose top bits are constant. Synthesis keeps 99 of the 108 sum and carry
+       flops of ``u_test.u_edge`` and drops those whose input is constant, which is the likely cause. It is not
+       confirmed yet.
    * - structure
      - 10 constant outputs (``hrdata`` bits of value 0 in every register) and 34 unread inputs (``cand_data[31:20]``,
        ``haddr[1:0]``, ``hsize``, ``htrans[0]``, ``hwdata[31:16]``) were not listed. They are now listed under
