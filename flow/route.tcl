@@ -94,12 +94,14 @@ check_placement
 # detailed route
 set_thread_count $route_threads
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+write_db $build/8_detailed_route.odb
 
 # antenna repair on the routed wires
-# each round inserts diodes where the routed wires break the ratio, then routes the changed nets again
+# each round inserts diodes where the routed wires break the ratio, then routes the changed nets again; the
+# global route's few overflowing edges would otherwise stop the router (DRT-0352)
 for {set round 0} {$round < $antenna_iterations} {incr round} {
     if {![check_antennas]} break
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
     detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/route_antennas.rpt

@@ -149,3 +149,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.050 at global route after repair
      - 35
      - 7,421 after 9 iterations (router)
+   * - :doc:`r14_single_cuts_on_grid`
+     - 8320298
+     - antenna round after detailed route (stopped)
+     - 42,144
+     - 780,891
+     - clean at global route after repair
+     -
+     - clean at global route after repair
+     - 4
+     - 0 (router, before antenna repair)
