@@ -159,3 +159,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - clean at global route after repair
      - 4
      - 0 (router, before antenna repair)
+   * - :doc:`r15_second_signoff`
+     - 1834f4b
+     - sign-off
+     - 42,112
+     - 1,196,497 placed cell area
+     - -0.736
+     - -10.01
+     - -0.076 fast
+     - 4
+     - 0 (kit deck)

@@ -10,52 +10,47 @@ L-shaped outline, with an AHB-Lite slave at 60 MHz for its thresholds, status an
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed and filled database of run r11: macros of scales 0 to 2 in the south arm, scales 3 and 4
+The picture is the routed and filled database of run r15: macros of scales 0 to 2 in the south arm, scales 3 and 4
 in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 ## Targets and results
 
-Each figure names its run. Run r10 comes from commit 3e96348, r11 from beaf768, and the sign-off run r12
-(`make signoff`) judged the r11 database with the configuration of b0a8227. The flow at later commits has not been
-through sign-off yet.
+Each figure names its run. The sign-off run r15 (`make signoff`) judged the flow of commit 1834f4b, and r10 holds
+the RTL freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
-| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.843 ns at the slow corner (32 endpoints, all from `cand_valid`), +1.22 ns typical, +2.39 ns fast | r12 |
-| hold | met at the slow and fast corners | -0.036 ns at the fast corner (4 endpoints), +0.063 ns slow; -0.057 ns in shift mode | r12 |
-| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.54 to 0.87 ns at the slow corner; `clk` skew 0.879 ns, port skew 0.293 ns | r11, r12 |
-| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r10 |
-| cells | about 31,000 planned | 42,114 after synthesis and scan (see the specification's sizing) | r10 |
+| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.736 ns at the slow corner (38 endpoints), +1.76 ns typical, +2.55 ns fast | r15 |
+| hold | met at the slow and fast corners | -0.076 ns at the fast corner (10 endpoints), -0.036 ns slow | r15 |
+| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.59 to 1.03 ns at the slow corner; `clk` skew 1.070 ns, port skew 0.281 ns | r15 |
+| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r15 |
+| cells | about 31,000 planned | 42,112 logic cells (see the specification's sizing) | r15 |
 | utilization | 53% over the L at floorplan | 53.00% | r10 |
 | outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core, frozen | r10 |
-| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r12 |
-| routing | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1, 0 router violations, no antenna violation; 768 DRC markers (off-grid via stacks onto the macros) | r11, r12 |
-| static IR drop | 3% per rail | 0.70 mV (0.058%) from feed points every 200 um | r12 |
+| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r15 |
+| routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r15 |
+| static IR drop | 3% per rail | 0.71 mV (0.059%) from feed points every 200 um | r15 |
 | bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | CI |
 | coverage | 90% of lines and branches | passes | CI |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on
-the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains (the scan shift
-simulation passes on the final netlist), the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1
-with no router or antenna violation, the GDS, and a complete sign-off run in both modes at three corners (r12).
-That run passes equivalence with the synthesized netlist, crossings, placement, macros, power grid, routing,
-antennas, power (45.2 mW), static drop (0.058%), LVS, corners, parasitics, constraints and goals. The RTL is frozen
-at r10, with the outline given there.
+the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains, the clock trees with the
+early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a complete sign-off run in both modes at three
+corners (r15). That run passes 24 checks, among them equivalence with the synthesized netlist, crossings,
+structure, placement, macros, power grid, routing, antennas, power (45.7 mW), static drop (0.059%), DRC, LVS,
+corners, parasitics, constraints and goals. The RTL is frozen at r10, with the outline given there.
 
-Open, each in `signoff/pending` with its figure: setup at the slow corner (-0.843 ns on the `cand_valid` paths,
-where hold repair put a delay cell on the port), hold at the fast corner and in shift mode (-0.057 ns at most),
-clock-pin slew at the typical corner, slew, capacitance, fanout and port buffers, DRC (768 off-grid markers at the
-single-cut via stacks onto the macros, which the floorplan check also counts as Metal5 supply over the macros), and
-41 registers whose next state the RTL check finds different from the RTL. The flow at the latest commit moves the
-off-grid single cuts onto the grid (full via arrays did not route, r13), repairs timing before the detailed route,
-splits clock buffers over the fanout limit and buffers every port. These changes have not been through sign-off
-yet, and the shift-mode hold at the reset synchronizer and the RTL check are not addressed. The sign-off run did not
-start from a clean checkout, the kit's extra DRC rules are left out as at a release of this size, and the late kit
-update is prepared (`eco/`, `signoff/dundalk_kpr_eco.toml`) but has not run. The design is not signed off.
+Open, each in `signoff/pending` with its figure: setup at the slow corner (-0.736 ns, a solver path that the
+detailed route slowed after the repair at global route), hold (-0.076 ns at the fast corner, 10 endpoints),
+clock-pin slew at the typical corner (219 ps against 150 ps), slew, capacitance, clock fanout and four `scan_in`
+ports without a buffer, and 41 registers whose next state the RTL check finds different from the RTL, most likely
+because synthesis drops constant flops. The sign-off runs did not start from a clean checkout, the kit's extra DRC
+rules are left out as at a release of this size, and the late kit update is prepared (`eco/`,
+`signoff/dundalk_kpr_eco.toml`) but has not run. The design is not signed off.
 
 ## Layout of the repository
 
