@@ -49,6 +49,11 @@ r12 row is removed), and rtl, slack, clocks and electrical stay open.
      - 5,999,813 um, 495,070
      - 5,962,863 um, 490,761
 
+The project's own scripts passed: the scan shift simulation through all eight chains, the four-state simulation of
+the final netlist, the floorplan check, the chain check and the feed-point comparison. The clock report, one corner
+a session, gives ``clk`` a skew of 1.125 ns at the slow corner over 8,348 flops and a macro clock lead of 0.59 to
+1.03 ns.
+
 Worst paths::
 
     setup, func, slow   u_deriv.hxy[0] -> u_solver.g_multiplier[3].u_multiplier.sum_q[11]         -0.736
