@@ -38,7 +38,7 @@ $(BUILD_DIR)/1_synth.inputs: $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/ne
 $(BUILD_DIR)/2_scan.inputs: $(BUILD_DIR)/1_synth.odb flow/config.tcl flow/scan.py
 $(BUILD_DIR)/3_floorplan.inputs: $(BUILD_DIR)/2_scan.odb flow/config.tcl flow/floorplan.py
 $(BUILD_DIR)/4_pdn.inputs: $(BUILD_DIR)/3_floorplan.odb flow/config.tcl flow/pdn.tcl
-$(BUILD_DIR)/5_place.inputs: $(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl flow/picture.py \
+$(BUILD_DIR)/5_place.inputs: $(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/corners.tcl flow/place.tcl flow/picture.py \
     constraints/flow.sdc constraints/func.sdc
 
 # stages
@@ -68,12 +68,13 @@ route: $(BUILD_DIR)/8_route.odb
 final: $(BUILD_DIR)/final.gds
 gds: final
 
-$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/stitch.py scripts/check_chains.py \
+$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
+    scripts/check_chains.py \
     constraints/flow.sdc constraints/func.sdc
-$(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/cts.tcl scripts/report_clocks.tcl \
-    scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
-$(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/route.tcl scripts/report_clocks.tcl \
-    scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
+$(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/corners.tcl flow/cts.tcl \
+    scripts/report_clocks.tcl scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
+$(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/corners.tcl flow/route.tcl flow/fix.tcl \
+    scripts/report_clocks.tcl scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
 
 $(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/6_stitch.inputs

@@ -7,9 +7,15 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_name RM_IHPSG13_1P_512x64_c2_bm_bist
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set lefs [list $tech_lef $cell_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$macro_name.lef]
-set slow_libs [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_name}_slow_1p08V_125C.lib]
-set fast_libs [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_name}_fast_1p32V_m55C.lib]
+# the standard-cell views are the flow platform's, which the sign-off times; the kit's libs.ref views are a later
+# revision and slower on the solver paths (runs/r16). The SRAM views are the kit's, whose output capacitance limit
+# is in the library's units
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro_name}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro_name}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+# wire capacitance of each corner against the nominal extraction, the kit flow's RC spread that the sign-off uses
+set corner_cap_scale {slow 1.12 fast 0.88}
 set site CoreSite
 set threads 4
 
@@ -96,6 +102,13 @@ set bank_slice_pattern {g_bank\[%d\].u_bank.*}
 set hold_margin 0.05
 set setup_margin 0.15
 set repair_utilization 70
+# electrical repair keeps this share of each slew and capacitance limit free, for the detailed route's detours and
+# for the typical corner, whose SRAM input slew limit is 80% of the slow corner's
+set repair_slew_margin 20
+set repair_cap_margin 20
+# clock sink slew at the slow corner above which a clock net gets a buffer near its far sinks; the typical corner's
+# limit is 150 ps, and slow-corner clock slews run about 1.4 times the typical ones
+set clock_sink_slew_max 0.18
 
 # routing
 set track_pitch_x 0.48

@@ -1,20 +1,13 @@
 source flow/config.tcl
+source flow/corners.tcl
 source scripts/report_clocks.tcl
 source scripts/report_slack.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/6_stitch.odb
 
-# corners
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+kpr_corners
 read_sdc $flow_sdc
-source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
@@ -176,6 +169,57 @@ foreach pin $macro_pins {
         [expr {[lindex $best 0] * 1e9}]]
 }
 detailed_placement
+
+# clock sink slew
+# a tree net whose far sinks see a slow edge first gets a larger driver; if that is not enough, a buffer beside
+# the slow sinks drives them
+proc slow_clock_sinks {} {
+    estimate_parasitics -placement
+    set found {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin slew_max] > $::clock_sink_slew_max} {
+            dict lappend found [get_nets -of_objects $pin] $pin
+        }
+    }
+    return $found
+}
+set upsized 0
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_sinks [slow_clock_sinks]
+    if {![dict size $slow_sinks]} break
+    dict for {sta_net pins} $slow_sinks {
+        set net [sta::sta_to_db_net $sta_net]
+        set net_name [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $clock_buffers $master]
+        if {$at >= 0 && $round == 0} {
+            set larger [expr {$at + 1 < [llength $clock_buffers] ? [lindex $clock_buffers $at+1] : $clock_root_buffer}]
+            replace_cell [$inst getName] $larger
+            incr upsized
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -net $net_name -load_pins $pins \
+            -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+            -buffer_name clock_slew_buffer_${round}_$inserted
+        incr inserted
+    }
+    detailed_placement
+}
+set slow_sinks [slow_clock_sinks]
+puts "clock sink slew: $upsized drivers upsized, $inserted buffers inserted,\
+    [llength [concat {*}[dict values $slow_sinks]]] sinks still over $clock_sink_slew_max ns"
 estimate_parasitics -placement
 report_clocks $macro_name $bank_slice_pattern $build/clocks_cts_tree.txt
 report_slack

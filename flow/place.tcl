@@ -1,12 +1,10 @@
 source flow/config.tcl
+source flow/corners.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/4_pdn.odb
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+kpr_corners
 read_sdc $flow_sdc
-source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
@@ -48,7 +46,7 @@ foreach blockage [$block getBlockages] {
 # port buffers and electrical repair
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # legal placement
 detailed_placement

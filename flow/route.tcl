@@ -1,21 +1,14 @@
 source flow/config.tcl
+source flow/corners.tcl
 source scripts/report_clocks.tcl
 source scripts/report_slack.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/7_cts.odb
 
-# corners
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+kpr_corners
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $rc_script
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
@@ -78,7 +71,7 @@ report_slack $build/slack_global_route.txt
 # repair on global-route parasitics
 # a repair after detailed routing needs the whole block routed again (runs/r11), so it is done here
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
@@ -96,24 +89,11 @@ set_thread_count $route_threads
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 write_db $build/8_detailed_route.odb
 
-# antenna repair on the routed wires
-# each round inserts diodes where the routed wires break the ratio, then routes the changed nets again; the
-# global route's few overflowing edges would otherwise stop the router (DRT-0352)
-for {set round 0} {$round < $antenna_iterations} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
-    detailed_route -output_drc $build/route_drc.rpt -verbose 1
-}
-check_antennas -report_file $build/route_antennas.rpt
-write_db $build/8_route.odb
+kpr_antenna_rounds $build route
+write_db $build/8_first_route.odb
 
 # routed timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/8_route.spef
-read_spef $build/8_route.spef
-report_slack $build/slack_route.txt
-report_clocks $macro_name $bank_slice_pattern $build/clocks_route.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/route_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/route_timing.txt
+kpr_routed_reports $build 8_first_route
+
+# post-route repair in the same session, whose detailed router then routes only the changed nets
+source flow/fix.tcl

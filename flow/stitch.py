@@ -213,6 +213,16 @@ def remove_constant(output):
             odb.dbNet_destroy(net)
 
 
+# a port buffer goes at the core position nearest the port's pin, to be legalized with the rest
+def place_beside(buffer, port):
+    pin = port.getBPins()[0].getBBox()
+    core = block.getCoreArea()
+    master = buffer.getMaster()
+    buffer.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - master.getWidth()),
+                       min(max(pin.yMin(), core.yMin()), core.yMax() - master.getHeight()))
+    buffer.setPlacementStatus("PLACED")
+
+
 # chain wiring
 scan_in = setting("scan_in_port")
 scan_out = setting("scan_out_port")
@@ -224,6 +234,13 @@ for index in sorted(chains):
     net = previous.getNet() or odb.dbNet_create(block, f"{scan_in}[{index}]")
     if previous.getNet() is None:
         previous.connect(net)
+    # the port gets a buffer of its own beside its pin, as every switching port does; the placer's port buffering
+    # ran before the chains existed
+    in_buffer = odb.dbInst_create(block, buffer_master, f"{scan_in}_buffer_{index}")
+    in_buffer.findITerm("A").connect(net)
+    net = odb.dbNet_create(block, f"{scan_in}_buffered_{index}")
+    in_buffer.findITerm("X").connect(net)
+    place_beside(in_buffer, previous)
     last = None
     for flop in chain:
         flop.findITerm("SCD").connect(net)
@@ -250,11 +267,7 @@ for index in sorted(chains):
     buffer = odb.dbInst_create(block, buffer_master, f"{scan_out}_buffer_{index}")
     buffer.findITerm("A").connect(net)
     buffer.findITerm("X").connect(out_net)
-    pin = port.getBPins()[0].getBBox()
-    core = block.getCoreArea()
-    buffer.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - buffer_master.getWidth()),
-                       min(max(pin.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight()))
-    buffer.setPlacementStatus("PLACED")
+    place_beside(buffer, port)
 
 # chain list for the shift simulation
 with open(f"{build}/chains.txt", "w") as listing:
@@ -280,14 +293,13 @@ if stitched != len(flops) or bad_ends or spread > 2:
     sys.exit(f"error: chains unbalanced, incomplete or ending on a first stage {bad_ends}")
 
 # repair and legalize
-for lib in setting("slow_libs").split():
-    design.evalTclString(f"read_liberty {lib}")
+design.evalTclString("source flow/corners.tcl")
+design.evalTclString("kpr_corners")
 design.evalTclString(f"read_sdc {setting('flow_sdc')}")
-design.evalTclString(f"source {setting('rc_script')}")
 design.evalTclString(f"set_routing_layers -signal {setting('min_routing_layer')}-{setting('max_routing_layer')}")
 design.evalTclString(f"set_dont_use {{{setting('dont_use')}}}")
 design.evalTclString("estimate_parasitics -placement")
-design.evalTclString("repair_design")
+design.evalTclString("repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin")
 design.evalTclString("detailed_placement")
 design.evalTclString("check_placement")
 

@@ -169,3 +169,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.076 fast
      - 4
      - 0 (kit deck)
+   * - :doc:`r16_timing_views`
+     - 7f0c0de
+     - timing views and post-route repair trial (stopped)
+     - 42,112
+     - 1,196,497 placed cell area
+     - -0.736 (flow, new corners, = sign-off)
+     - -10.015
+     - -0.076 fast
+     -
+     - 720,636 after the router's first pass (stopped)

@@ -24,6 +24,7 @@ foreach lib $libs {
 }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-read_spef $build/8_route.spef
+# the routed block's extraction, with the corner's capacitance scaling (nominal at the typical corner)
+read_spef [expr {$corner eq "typ" ? "$build/8_route.spef" : "$build/8_route.$corner.spef"}]
 set_propagated_clock [all_clocks]
 report_clocks $macro_name $bank_slice_pattern $build/clocks_$corner.txt

@@ -1,0 +1,74 @@
+# post-route repair, sourced by flow/route.tcl once the block is routed and extracted
+# the misses left after detailed routing are repaired on the extracted parasitics of every unchanged net; the
+# detailed router of the same session then routes only the changed nets. A router started in a new session on
+# the saved database takes every net up again (runs/r16), so the repair is not a stage of its own.
+
+# snapshot of every signal and clock net's pins and every instance's master
+set block [ord::get_db_block]
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+        }]]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# new and changed nets are estimated from incremental global-route guides; electrical repair first, then setup and
+# hold with the flow's margins
+set_thread_count $threads
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# legalization moves only new and resized cells
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+global_route -end_incremental -allow_congestion
+
+# a net whose pins changed or moved loses its wires and is routed again
+set dirty 0
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr dirty
+    }
+}
+puts "post-route repair changed $changed instances and $dirty nets"
+global_connect
+
+# detailed route of the changed nets, then antenna rounds
+set_thread_count $route_threads
+detailed_route -output_drc $build/fix_drc.rpt -verbose 1
+kpr_antenna_rounds $build fix
+write_db $build/8_route.odb
+
+# routed timing
+kpr_routed_reports $build 8_route
