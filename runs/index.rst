@@ -170,7 +170,7 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - 4
      - 0 (kit deck)
    * - :doc:`r16_timing_views`
-     - 7f0c0de
+     - 5c9835c
      - timing views and post-route repair trial (stopped)
      - 42,112
      - 1,196,497 placed cell area
