@@ -554,6 +554,12 @@ For an output the inside part holds the clock insertion delay to the port flop, 
 wire to the pin. The keypoint port has the least, so its flops are placed at the re-entrant corner beside their
 pins.
 
+The block is one flat level, so its timing is flat. The implementation flow times each corner as the sign-off
+does: the flow platform's standard-cell views, the kit's SRAM views, and wire capacitance 12% above the nominal
+extraction at the slow corner and 12% below it at the fast corner (run r16). Electrical repair keeps 20% of each
+slew and capacitance limit free, which also covers the SRAM inputs' slew limit at the typical corner, 80% of the
+slow corner's.
+
 Every path between ``clk`` and ``hclk`` ends in a synchronizer or in a register that is held while a synchronized
 qualifier is in flight, so these paths are bounded to 8.333 ns without clock latency and not checked for hold. The
 path from ``rst_n`` to the first synchronizer stage is bounded the same way.

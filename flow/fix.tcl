@@ -22,6 +22,16 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# extracted parasitics under the repair
+# the estimator keeps the nets that the antenna rounds changed since its last estimate, and refuses a repair while
+# they are pending (EST-0104, runs/r18); a fresh global-route estimate clears them, and the extraction of every
+# corner is read again over it
+estimate_parasitics -global_routing
+dict for {corner scale} $corner_cap_scale {
+    read_spef -corner $corner $build/8_first_route.$corner.spef
+}
+report_slack $build/slack_8_fix_start.txt
+
 # repair
 # new and changed nets are estimated from incremental global-route guides; electrical repair first, then setup and
 # hold with the flow's margins
