@@ -24,8 +24,10 @@ foreach inst [$block getInsts] {
 
 # extracted parasitics under the repair
 # the estimator keeps the nets that the antenna rounds changed since its last estimate, and refuses a repair while
-# they are pending (EST-0104, runs/r18); a fresh global-route estimate clears them, and the extraction of every
-# corner is read again over it
+# they are pending (EST-0104, runs/r18). Only a placement estimate clears that list; the global-route estimate
+# after it makes the guides the source for the nets that the repair changes, and the extraction of every corner is
+# read again over both
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 dict for {corner scale} $corner_cap_scale {
     read_spef -corner $corner $build/8_first_route.$corner.spef
