@@ -179,3 +179,23 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.076 fast
      -
      - 720,636 after the router's first pass (stopped)
+   * - :doc:`r17_clean_checkout`
+     - aee6ae4
+     - sign-off from a clean checkout
+     - 42,112
+     - 1,196,497 placed cell area
+     - -0.736
+     - -10.01
+     - -0.076 fast
+     - 4
+     - 0 (kit deck)
+   * - :doc:`r18_aligned_corners`
+     - 9d64276
+     - detailed route, post-route repair stopped (EST-0104)
+     - 42,112
+     - 1,196,497 placed cell area
+     - -0.577 (flow extraction)
+     - -3.635
+     - -0.041 slow, -0.014 fast
+     - 1
+     - 0 (router)
