@@ -129,3 +129,36 @@ $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds ;
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# late kit update and its ECO
+# the update is written into a run-time copy of the kit; the ECO takes the signed-off database onto it
+.PHONY: kit-update eco signoff-eco
+KIT_UPDATE_DIR ?= build/kit_update
+ECO_DIR ?= build/$(DESIGN)_eco
+export KIT_UPDATE_DIR ECO_DIR
+
+kit-update: $(KIT_UPDATE_DIR)/banned.txt
+eco: $(ECO_DIR)/final.gds
+
+$(KIT_UPDATE_DIR)/kit.inputs: eco/kit_update.py FORCE
+	@mkdir -p $(KIT_UPDATE_DIR)
+	@P=$$FLOW_HOME/platforms/ihp-sg13g2; sha256sum eco/kit_update.py $$P/lib/sg13g2_stdcell_*.lib $$P/lef/sg13g2_tech.lef \
+	    $$P/IHP_rcx_patterns.rules $$P/setRC.tcl $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT_UPDATE_DIR)/banned.txt: $(KIT_UPDATE_DIR)/kit.inputs
+	$(PYTHON_EXE) eco/kit_update.py $(KIT_UPDATE_DIR)
+
+$(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/eco.tcl eco/check_banned.tcl \
+    flow/config.tcl flow/corners.tcl flow/stream.py flow/picture.py constraints/flow.sdc constraints/func.sdc FORCE
+	@mkdir -p $(ECO_DIR)
+	@{ sha256sum $(filter-out FORCE,$^) $(BUILD_DIR)/final.odb; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/eco.inputs
+	$(OPENROAD) eco/eco.tcl | tee $(ECO_DIR)/eco.log
+	BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/stream.py $(ECO_DIR)/final.def $@
+	$(PYTHON_EXE) flow/picture.py $(ECO_DIR)/final.def $(ECO_DIR)/final.png
+
+signoff-eco: $(ECO_DIR)/final.gds
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS)

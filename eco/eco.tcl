@@ -13,7 +13,7 @@ define_corners slow fast
 set updated 0
 foreach corner {slow fast} libs [list $slow_libs $fast_libs] {
     foreach lib $libs {
-        if {[file dirname $lib] eq "$cell_dir/lib"} {
+        if {[string match sg13g2_stdcell_* [file tail $lib]]} {
             set lib $kit/[file tail $lib]
             incr updated
         }
@@ -28,7 +28,10 @@ set banned [split [string trim [read $stream]]]
 close $stream
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $kit/setRC.tcl
+# the updated platform RC, with the capacitance of each corner scaled as in the flow
+source flow/corners.tcl
+set rc_script $kit/setRC.tcl
+kpr_wire_rc
 set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use $banned]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -119,7 +122,7 @@ dict for {change count} $swapped {
 report_slack $eco/slack_swapped.txt
 
 # repair against the flow's margins
-repair_design -max_utilization $repair_utilization
+repair_design -max_utilization $repair_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
@@ -149,7 +152,9 @@ foreach inst $locked {
 check_placement
 
 # wires of touched nets
-# a net is touched when one of its cells is new or resized, or when repair changed its pins
+# a net is touched when one of its cells is new or resized, or when repair changed its pins. A detailed router
+# started in a new session takes every net up again (runs/r16), so every signal and clock wire is removed and the
+# block is routed again from the global-route guides; the touched nets are counted for the record
 set touched [dict create]
 foreach inst [dict values $changed] {
     foreach iterm [$inst getITerms] {
@@ -166,7 +171,7 @@ foreach net [$block getNets] {
     }
 }
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -174,7 +179,8 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
-puts "eco changed [dict size $changed] instances and destroyed the wires of $destroyed nets"
+puts "eco changed [dict size $changed] instances and touched [dict size $touched] nets; the wires of\
+    $destroyed nets are routed again"
 global_route -end_incremental -allow_congestion
 global_connect
 

@@ -152,10 +152,11 @@ def main():
     cells = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell"
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
 
+    # the Liberty views are the ones that the frozen design was closed and signed off with (flow/config.tcl)
     results = {}
-    libraries = sorted((cells / "lib").glob("sg13g2_stdcell_*.lib"))
+    libraries = sorted((platform / "lib").glob("sg13g2_stdcell_*.lib"))
     if not libraries:
-        raise UpdateError(f"{cells / 'lib'} holds no Liberty file")
+        raise UpdateError(f"{platform / 'lib'} holds no Liberty file")
     for path in libraries:
         results[path.name] = ban_in_liberty(read(path), path)
         print(f"{path.name}: {len(BANNED)} cells dont_use")

@@ -171,9 +171,9 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - 0 (kit deck)
    * - :doc:`r16_timing_views`
      - 5c9835c
-     - timing views and post-route repair trial (stopped)
+     - timing views and post-route repair trial on the r15 database (stopped)
      - 42,112
-     - 1,196,497 placed cell area
+     - 1,196,497 placed cell area (r15)
      - -0.736 (flow, new corners, = sign-off)
      - -10.015
      - -0.076 fast
@@ -192,8 +192,8 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
    * - :doc:`r18_aligned_corners`
      - 9d64276
      - detailed route, post-route repair stopped (EST-0104)
-     - 42,112
-     - 1,196,497 placed cell area
+     - 42,154 (synthesis)
+     - 780,891 (synthesis)
      - -0.577 (flow extraction)
      - -3.635
      - -0.041 slow, -0.014 fast
