@@ -4,9 +4,10 @@ Dundalk-KPR design review
 
 The plan was checked against the requirements by working concrete cases through it, and every fault below was shown
 with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and rows O1
-to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, and row P1 the
-routing of the strips. Every fix is part of the specification. Severity is high for wrong output, lost data or a
-hang, medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
+to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the
+routing of the strips, and row T1 the timing of the flow against the sign-off. Every fix is part of the
+specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
+without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,13 @@ hang, medium for a budget or goal that fails without a change of plan, and low f
      - Signals route on Metal2 to TopMetal1, as the specification allows, the stacks onto the macros use a single
        cut, and the global router derates Metal4 and Metal5 by nothing.
      - global route and detailed route of runs r09 and r10, the routing check of the sign-off run
+   * - T1
+     - The flow timed both corners with nominal wire capacitance and the kit's later standard-cell views, while the
+       sign-off reads the platform's views and scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+       corner. On the r15 database the flow's own extraction read -0.374 ns of setup where the sign-off read -0.736 ns
+       (r15, r16).
+     - medium
+     - The flow reads the views that the sign-off reads, scales capacitance per corner in its estimates and
+       extractions, keeps 20% of each slew and capacitance limit free in electrical repair, and repairs the routed
+       block on its extraction.
+     - r16 (the flow's extraction of r15 equals the sign-off's slack), r18 and the sign-off run r19

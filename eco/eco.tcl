@@ -187,13 +187,15 @@ global_connect
 # detailed route of the touched nets
 set_thread_count $route_threads
 detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+write_db $eco/detailed_route.odb
 
 # antenna repair
-# every placed cell is locked, because the repair legalizes the whole block around its diodes
+# every placed cell is locked, because the repair legalizes the whole block around its diodes; the global route's
+# few overflowing edges would otherwise stop the router (DRT-0352, runs/r20)
 set locked [lock_placed {}]
 set rounds 0
 while {[check_antennas -report_file $eco/antennas.rpt] && $rounds < $antenna_iterations} {
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
     detailed_route -output_drc $eco/route_drc.rpt -verbose 1
     incr rounds
 }

@@ -199,3 +199,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.041 slow, -0.014 fast
      - 1
      - 0 (router)
+   * - :doc:`r20_kit_update_trial`
+     - b188c6a
+     - late kit update ECO on the r17 database, stopped at its first antenna round
+     - 42,112
+     - 1,196,497 placed cell area (r17)
+     - -0.869 after the swaps (updated kit)
+     - -4.852
+     - -0.425 slow, -0.245 fast after the swaps
+     -
+     - 0 (router, full reroute)
