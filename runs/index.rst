@@ -199,6 +199,16 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.041 slow, -0.014 fast
      - 1
      - 0 (router)
+   * - :doc:`r19_clean_signoff`
+     - 9d64276 with fix.tcl of 1c74d57
+     - sign-off from a clean checkout
+     - 42,112
+     - 1,213,295 placed cell area
+     - -0.400
+     - -0.400
+     - +0.002 fast
+     - 1
+     - 0 (kit deck)
    * - :doc:`r20_kit_update_trial`
      - b188c6a
      - late kit update ECO on the r17 database, stopped at its first antenna round

@@ -10,47 +10,54 @@ L-shaped outline, with an AHB-Lite slave at 60 MHz for its thresholds, status an
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed and filled database of run r15: macros of scales 0 to 2 in the south arm, scales 3 and 4
+The picture is the routed and filled database of run r19: macros of scales 0 to 2 in the south arm, scales 3 and 4
 in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 ## Targets and results
 
-Each figure names its run. The sign-off run r15 (`make signoff`) judged the flow of commit 1834f4b, and r10 holds
-the RTL freeze.
+Each figure names its run. The sign-off run r19 is `make signoff` from a clean checkout of commit 9d64276 with the
+post-route repair of commit 1c74d57 (`runs/r19_clean_signoff.rst`), and r10 holds the RTL freeze. The block is one
+flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
-| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.736 ns at the slow corner (38 endpoints), +1.76 ns typical, +2.55 ns fast | r15 |
-| hold | met at the slow and fast corners | -0.076 ns at the fast corner (10 endpoints), -0.036 ns slow | r15 |
-| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.59 to 1.03 ns at the slow corner; `clk` skew 1.070 ns, port skew 0.281 ns | r15 |
-| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r15 |
-| cells | about 31,000 planned | 42,112 logic cells (see the specification's sizing) | r15 |
+| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.400 ns at the slow corner (1 of 17,944 endpoints), +1.74 ns typical, +2.52 ns fast | r19 |
+| ECO margin | 150 ps of setup slack at the slow corner | not met (-0.400 ns) | r19 |
+| hold | met at the slow and fast corners | met: +0.080 ns slow, +0.055 ns typical, +0.002 ns fast | r19 |
+| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.41 to 1.21 ns at the slow corner; `clk` skew 1.107 ns, port skew 0.348 ns, clock-pin slew 120 ps at typical | r19 |
+| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r19 |
+| cells | about 31,000 planned | 42,112 logic cells (see the specification's sizing) | r19 |
 | utilization | 53% over the L at floorplan | 53.00% | r10 |
 | outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core, frozen | r10 |
-| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r15 |
-| routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r15 |
-| static IR drop | 3% per rail | 0.71 mV (0.059%) from feed points every 200 um | r15 |
+| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r19 |
+| routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r19 |
+| static IR drop | 3% per rail | 1.57 mV (0.131%) from feed points every 200 um | r19 |
+| power | | 46.5 mW on the sustained workload | r19 |
 | bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | CI |
 | coverage | 90% of lines and branches | passes | CI |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on
-the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains, the clock trees with the
-early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a complete sign-off run in both modes at three
-corners (r15). That run passes 24 checks, among them equivalence with the synthesized netlist, crossings,
-structure, placement, macros, power grid, routing, antennas, power (45.7 mW), static drop (0.059%), DRC, LVS,
-corners, parasitics, constraints and goals. The RTL is frozen at r10, with the outline given there.
+the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains with a buffer at every
+scan port, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a complete
+`make signoff` from a clean checkout in both modes at three corners (r17 for the r15 flow, r19 for the current
+one). The recorded judgement of r19 passes 26 checks, among them equivalence with the synthesized netlist, crossings,
+structure, placement, macros, power grid, routing, antennas, power, static drop, DRC, LVS, corners, parasitics,
+constraints, clocks (clock-pin slew 120 ps) and goals. Hold is met at every corner. The RTL is frozen at r10, with
+the outline given there. The flow now times each corner as the sign-off does (r16), and its own extraction of the
+routed block gives the sign-off's setup slack.
 
-Open, each in `signoff/pending` with its figure: setup at the slow corner (-0.736 ns, a solver path that the
-detailed route slowed after the repair at global route), hold (-0.076 ns at the fast corner, 10 endpoints),
-clock-pin slew at the typical corner (219 ps against 150 ps), slew, capacitance, clock fanout and four `scan_in`
-ports without a buffer, and 41 registers whose next state the RTL check finds different from the RTL, most likely
-because synthesis drops constant flops. The sign-off runs did not start from a clean checkout, the kit's extra DRC
-rules are left out as at a release of this size, and the late kit update is prepared (`eco/`,
-`signoff/dundalk_kpr_eco.toml`) but has not run. The design is not signed off.
+Open, each in `signoff/pending` with its figure: one setup endpoint at the slow corner (-0.400 ns, a path whose
+routed wires came out longer than the post-route repair's estimate), capacitance on five fanout buffers of that
+repair (worst 390 fF against 300 fF), and 41 registers whose next state the RTL check finds different from the RTL,
+most likely because synthesis drops constant flops. The 150 ps of setup slack that the plan keeps for the late kit
+update is therefore not there either. The kit's extra DRC rules are left out as at a release of this size. The late
+kit update has run once as a trial on the r17 database (r20, stopped at its first antenna round, script fixed since);
+the ECO of the frozen design and its sign-off (`make eco`, `make signoff-eco`) have not run. The design is not
+signed off.
 
 ## Layout of the repository
 
@@ -66,7 +73,7 @@ rules are left out as at a release of this size, and the late kit update is prep
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, the layout picture and the recorded sign-off figures (`signoff.csv`) |
-| `eco/` | late kit update and its ECO script, prepared and not run yet |
+| `eco/` | late kit update and its ECO script; one trial run (r20) |
 
 ## Tools and use
 
@@ -78,7 +85,7 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement, the floorplan check and the early constraint check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/dundalk_kpr/` |
-| `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair |
+| `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair, then repair on the routed block's extraction and routing of the changed nets in the same session |
 | `make final` | fill, the final database, netlist and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner) |
 | `make check` | the floorplan and scan check on the placed database |
@@ -87,6 +94,8 @@ project's sign-off.
 | `make feeds` | writes the chip grid's feed points (`signoff/dundalk_kpr.feeds.toml`) from the power grid |
 | `python3 scripts/gen_schedule.py --check` | the solver schedule check for 7 to 12 multipliers |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
-| `python3 eco/kit_update.py` | writes the late kit update into `build/kit_update/` (the ECO itself has not run yet) |
+| `make kit-update` | writes the late kit update into a run-time copy of the kit under `build/kit_update/` |
+| `make eco` | the late kit update's ECO on the signed-off database, into `build/dundalk_kpr_eco/` |
+| `make signoff-eco` | `signoff run signoff/dundalk_kpr_eco.toml` on the ECO database |
 
 `build/` holds every result and is never committed.
