@@ -101,9 +101,10 @@ at the same or a finer pitch keeps the block within its share, and a coarser one
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views (``make handoff``) for the frozen database and for the ECO database that
-carries the late kit update. The ECO views are the ones to integrate. The setup slack that the update cost is
-recorded with the sign-off results.
+The hand-off views below are planned for the frozen database and for the ECO database that carries the late kit
+update, and the ECO views are the ones to integrate. The Makefile does not build them yet: today it gives the GDS,
+the DEF, the gate-level netlist and the extracted SPEF of the routed block under ``build/dundalk_kpr/``. The setup
+slack that the update costs will be recorded with the sign-off results of the ECO.
 
 =============  ===============================================================================
 View           Contents
