@@ -56,7 +56,8 @@ repair (worst 390 fF against 300 fF), and 41 registers whose next state the RTL 
 most likely because synthesis drops constant flops. The 150 ps of setup slack that the plan keeps for the late kit
 update is therefore not there either. The kit's extra DRC rules are left out as at a release of this size. The late
 kit update has run once as a trial on the r17 database (r20, stopped at its first antenna round, script fixed since);
-the ECO of the frozen design and its sign-off (`make eco`, `make signoff-eco`) have not run. The design is not
+the ECO of the frozen design and its sign-off (`make eco`, `make signoff-eco`) have not run. The block's LEF
+abstract and Liberty timing model for the chip are not built yet. The design is not
 signed off.
 
 ## Layout of the repository
