@@ -219,3 +219,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - -0.425 slow, -0.245 fast after the swaps
      -
      - 0 (router, full reroute)
+   * - :doc:`r21_kit_update_eco`
+     - fd0ad36
+     - late kit update ECO on the r19 database, routed, not closed
+     - 42,112
+     - 1,213,295 placed cell area (r19, before the ECO)
+     - -1.671 (flow extraction, updated kit)
+     - -66.364
+     - -0.363 slow, -0.357 fast
+     -
+     - 0 (router)

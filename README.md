@@ -55,8 +55,10 @@ routed wires came out longer than the post-route repair's estimate), capacitance
 repair (worst 390 fF against 300 fF), and 41 registers whose next state the RTL check finds different from the RTL,
 most likely because synthesis drops constant flops. The 150 ps of setup slack that the plan keeps for the late kit
 update is therefore not there either. The kit's extra DRC rules are left out as at a release of this size. The late
-kit update has run once as a trial on the r17 database (r20, stopped at its first antenna round, script fixed since);
-the ECO of the frozen design and its sign-off (`make eco`, `make signoff-eco`) have not run. The block's LEF
+kit update ran as a trial on the r17 database (r20, stopped at its first antenna round, script fixed since) and then
+on the r19 database (r21): no banned cell remains and the ECO database is routed, but it misses setup by 1.671 ns
+and hold by 0.363 ns at the flow's extraction, because the ECO routes every net again after its repair. The ECO is
+not closed. The block's LEF
 abstract and Liberty timing model for the chip are not built yet. The design is not
 signed off.
 
@@ -74,7 +76,7 @@ signed off.
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, the layout picture and the recorded sign-off figures (`signoff.csv`) |
-| `eco/` | late kit update and its ECO script; one trial run (r20) |
+| `eco/` | late kit update and its ECO script (runs r20, r21) |
 
 ## Tools and use
 
