@@ -41,6 +41,24 @@ on, as the r11 repair did. What the ECO needs is the route stage's way: the repa
 the block routed, or a repair after this reroute on its extraction with only the changed nets routed again in that
 session.
 
-``make signoff-eco`` was started on this database; its result is recorded below if it finished in this session.
+``signoff run signoff/dundalk_kpr_eco.toml`` then judged this database (``build/signoff/dundalk_kpr_eco``). Before
+its DRC step finished, 19 checks had passed (lock, design, size, bench, antenna, placement, crossings, equiv,
+grid, macros, coverage, parasitics, corners, mutants, constrained, exceptions, sdc, gatesim, power, routing, ir and
+lvs among them) and these had failed:
+
+* slack: setup -1.671 ns at the slow corner on 141 of 17,944 endpoints; hold -0.363 ns slow and -0.357 ns fast,
+  from ``u_issue.read_row_second_q[5]`` into the scan input of ``g_bank[3].u_bank.row_second_q[0]``;
+* electrical: 116 pins over the slew limit and 27 over the capacitance limit at the slow corner, SRAM data inputs
+  up to 1.195 ns against 0.476 ns at the typical corner, and an SRAM output at 218 fF against 64 fF at the fast
+  corner;
+* clocks: clock-pin slew 346 ps at the typical corner on 39 register clock pins;
+* frozen: 139 placement changes outside the listed names (the ECO's legalization moved port buffers
+  ``input*``), and two listed names that match no change (``max_cap*``, ``load_slew*``);
+* structure: the ECO configuration lacks the ``[[allow]]`` entries of the main one for the unread inputs and the
+  constant outputs;
+* rtl: the 41 registers of the main run's pending row.
+
+The ECO configuration has no pending list of its own, so every miss reads as a failure. The ECO is open.
+
 
 ``runs/r21_eco_layout.png`` is the ECO database.
