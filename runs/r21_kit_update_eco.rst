@@ -42,9 +42,9 @@ the block routed, or a repair after this reroute on its extraction with only the
 session.
 
 ``signoff run signoff/dundalk_kpr_eco.toml`` then judged this database (``build/signoff/dundalk_kpr_eco``). Before
-its DRC step finished, 19 checks had passed (lock, design, size, bench, antenna, placement, crossings, equiv,
+its DRC step finished, 22 checks had passed (lock, design, size, bench, antenna, placement, crossings, equiv,
 grid, macros, coverage, parasitics, corners, mutants, constrained, exceptions, sdc, gatesim, power, routing, ir and
-lvs among them) and these had failed:
+lvs) and these had failed:
 
 * slack: setup -1.671 ns at the slow corner on 141 of 17,944 endpoints; hold -0.363 ns slow and -0.357 ns fast,
   from ``u_issue.read_row_second_q[5]`` into the scan input of ``g_bank[3].u_bank.row_second_q[0]``;
