@@ -58,7 +58,9 @@ lvs) and these had failed:
   constant outputs;
 * rtl: the 41 registers of the main run's pending row.
 
-The ECO configuration has no pending list of its own, so every miss reads as a failure. The ECO is open.
+DRC then passed with 0 markers, and goals passed. Verdict ``SIGNOFF FAIL``: 24 checks passed; rtl, structure,
+frozen, slack, clocks, electrical and record failed (record because the ECO has no recorded figures yet). The ECO
+configuration has no pending list of its own, so every miss reads as a failure. The ECO is open.
 
 
 ``runs/r21_eco_layout.png`` is the ECO database.
