@@ -24,6 +24,9 @@ set clock_period_ps 8333
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# the repairs after synthesis leave out sg13g2_buf_1: as a fanout buffer on the solver's and the gather's long
+# operand wires it took 0.4 to 0.5 ns a stage on the worst routed paths (runs/r23), and the late kit update bans it
+set repair_dont_use [concat $dont_use sg13g2_buf_1]
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_2 A X}

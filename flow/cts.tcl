@@ -9,7 +9,7 @@ read_db $build/6_stitch.odb
 kpr_corners
 read_sdc $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # macro clock pins off the tree
 set block [ord::get_db_block]

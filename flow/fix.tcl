@@ -5,7 +5,8 @@
 # The repair judges the nets it changes on their global-route estimate, and their routed wires can be longer
 # (runs/r19), so the block is extracted again after each round and the rounds go on while a miss is left, up to
 # fix_rounds.
-set fix_rounds 3
+# In r23 each of three rounds still gained (-0.577, -0.400, -0.275, then -0.060 ns), so a fourth is allowed.
+set fix_rounds 4
 
 # snapshot of every signal and clock net's pins and every instance's master
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ read_db $build/4_pdn.odb
 kpr_corners
 read_sdc $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # ties
 repair_tie_fanout -separation $tie_separation -max_fanout $tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
@@ -34,7 +34,10 @@ foreach west $macros {
 }
 
 # global placement
-global_placement -density $place_density -routability_driven -skip_io
+# timing-driven, so that the placer weights the nets of the worst paths and keeps the repair's buffers of its
+# timing iterations; with -skip_io the placer ran neither its timing nor its routability mode, and the routed block
+# had single-fanout nets of 120 fF on its worst paths (runs/r23)
+global_placement -density $place_density -routability_driven -timing_driven
 
 # the detailed placer treats every blockage as hard, so the channel caps end with global placement
 foreach blockage [$block getBlockages] {

@@ -10,7 +10,7 @@ kpr_corners
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # tracks on the cell grid
 # the default tracks of the lower layers miss the sites and rows in their minor direction
