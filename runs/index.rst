@@ -249,3 +249,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.002 fast
      - 1
      - 4 (kit deck), 19,399 routing rule markers
+   * - :doc:`r24_route_rerun_stopped`
+     - cd75365
+     - route stage with each database written before its extraction, stopped in round 2 from outside
+     - 42,112
+     - 1,213,505 placed cell area (r23)
+     - -0.400 (start of round 2)
+     - -0.400
+     - met
+     -
+     - not measured
