@@ -201,12 +201,25 @@ proc eco_misses {} {
         }
     }
     foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-                              fanout [sta::max_fanout_violation_count]] {
+                              fanout [sta::max_fanout_violation_count] \
+                              "clock sink slew" [llength [concat {*}[dict values [eco_slow_clock_sinks]]]]] {
         if {$count > 0} {
             lappend misses "$kind $count pins"
         }
     }
     return $misses
+}
+# register clock pins whose edge on the parasitics now read is slower than the flow's clock sink limit, by net.
+# The reroute of r21 gave four write-data flops of bank 5 a clock edge of 346 ps at the typical corner, on a leaf
+# net whose driver stands 420 um from them; the repair below puts a buffer beside such sinks.
+proc eco_slow_clock_sinks {} {
+    set found {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin slew_max] > $::clock_sink_slew_max} {
+            dict lappend found [get_nets -of_objects $pin] $pin
+        }
+    }
+    return $found
 }
 # The extraction drops the router's patches from the wires in memory (runs/r23), so each route is filled and
 # written before it is extracted, and the database of the last route is the result.
@@ -249,6 +262,25 @@ for {set round 1} {1} {incr round} {
     }
 
     global_route -start_incremental -allow_congestion
+    # slow clock sinks first, since their buffers move the clock arrival that the timing repair then judges
+    set units [$block getDbUnitsPerMicron]
+    set clock_buffers_added 0
+    dict for {sta_net pins} [eco_slow_clock_sinks] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $pins]
+        set net_name [[sta::sta_to_db_net $sta_net] getName]
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -net $net_name -load_pins $pins \
+            -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+            -buffer_name eco_clock_slew_${round}_$clock_buffers_added
+        incr clock_buffers_added
+    }
+    puts "eco repair round $round put $clock_buffers_added buffers beside slow clock sinks"
     repair_design -max_utilization $repair_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
