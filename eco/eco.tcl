@@ -79,6 +79,9 @@ set replacements {
     sg13g2_dlygate4sd2_1 sg13g2_buf_2
     sg13g2_dlygate4sd3_1 sg13g2_buf_2
 }
+# every net is routed globally first, because the incremental router can only update a net of its own session, and
+# the repair rounds change nets that the swaps leave alone (GRT-0703, runs/r25)
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
 global_route -start_incremental -allow_congestion
 set swapped [dict create]
 set unmatched {}
@@ -266,9 +269,7 @@ for {set round 1} {1} {incr round} {
     remove_fillers
 
     # the estimator refuses a repair while nets that the antenna rounds changed are pending (EST-0104, runs/r18),
-    # and only a placement estimate clears them, so it comes first and the extraction is read again over it. This
-    # session routed only the touched nets globally, so a global-route estimate would miss the other nets' routes
-    # (RSZ-0074, runs/r22).
+    # and only a placement estimate clears them, so it comes first and the extraction is read again over it
     estimate_parasitics -placement
     dict for {corner scale} $corner_cap_scale {
         read_spef -corner $corner $eco/round$round.$corner.spef
