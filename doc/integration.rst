@@ -162,15 +162,16 @@ in the kit's cell libraries.
 
 Note that a clock-to-output arc gives the latest arrival at its corner. A hold check at the chip against the fast
 model is therefore optimistic by the spread between the earliest and the latest path to the port. For ``kp_valid`` at
-the fast corner, with the sign-off's derates and 15 fF, that spread is 0.24 ns (2.032 against 2.274 ns).
+the fast corner of run r19, with the sign-off's derates and 15 fF, that spread was 0.24 ns (2.032 against
+2.274 ns).
 
-The figures below are from the database of run r19, at 15 fF on the output and for a rising clock and output.
+The figures below are from the database of run r26, at 15 fF on the output and for a rising clock and output.
 
 ========================================  =============  =============  =============
 Figure                                    slow           typical        fast
 ========================================  =============  =============  =============
-``clk`` insertion delay, min / max (ns)   2.570 / 3.958  1.667 / 2.499  1.155 / 1.730
-``clk`` to ``kp_valid`` (ns)              5.129          3.232          2.190
+``clk`` insertion delay, min / max (ns)   2.456 / 3.862  1.582 / 2.447  1.097 / 1.665
+``clk`` to ``kp_valid`` (ns)              4.495          2.814          1.901
 ========================================  =============  =============  =============
 
 The die's bounding box in that database is 3033.12 x 2029.86 um.

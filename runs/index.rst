@@ -259,3 +259,23 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - met
      -
      - not measured
+   * - :doc:`r25_eco_rounds_grt0703`
+     - 87b599a
+     - ECO repair rounds on the r19 database, stopped in round 1's setup repair (GRT-0703)
+     - 42,112
+     - 1,213,295 placed cell area (r19, before the ECO)
+     - -1.671 (flow extraction, updated kit, before round 1)
+     - -66.364
+     - -0.363 slow, -0.357 fast
+     -
+     - 0 (router)
+   * - :doc:`r26_timing_driven_placement`
+     - 9989ab5 (6f646a8 at sign-off)
+     - sign-off from a clean checkout, open on rtl and three SRAM pins' electrical limits
+     - 42,112
+     - 1,227,730 placed cell area
+     - +0.192
+     - 0
+     - +0.023 fast
+     - 5
+     - 0 (kit deck)

@@ -10,33 +10,33 @@ L-shaped outline, with an AHB-Lite slave at 60 MHz for its thresholds, status an
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed and filled database of run r19: macros of scales 0 to 2 in the south arm, scales 3 and 4
+The picture is the routed and filled database of run r26: macros of scales 0 to 2 in the south arm, scales 3 and 4
 in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 ## Targets and results
 
-Each figure names its run. The sign-off run r19 is `make signoff` from a clean checkout of commit 9d64276 with the
-post-route repair of commit 1c74d57 (`runs/r19_clean_signoff.rst`), and r10 holds the RTL freeze. The later
-clean-checkout run r23 (commit 41209d8, `runs/r23_repair_rounds.rst`) repairs in three rounds and reaches -0.060 ns
-of setup slack, but its routing fails, so the table keeps r19, the last database with clean routing. The block is
-one flat level, so its timing is flat.
+Each figure names its run. The sign-off run r26 is `make signoff` from a clean checkout of commit 9989ab5, brought
+to commit 6f646a8 before its sign-off runs; every file of the flow up to the GDS is the same in both
+(`runs/r26_timing_driven_placement.rst`). r10 holds the RTL freeze. The block is one flat level, so its timing is
+flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
-| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack -0.400 ns at the slow corner (1 of 17,944 endpoints), +1.74 ns typical, +2.52 ns fast | r19 |
-| ECO margin | 150 ps of setup slack at the slow corner | not met (-0.400 ns) | r19 |
-| hold | met at the slow and fast corners | met: +0.080 ns slow, +0.055 ns typical, +0.002 ns fast | r19 |
-| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.41 to 1.21 ns at the slow corner; `clk` skew 1.107 ns, port skew 0.348 ns, clock-pin slew 120 ps at typical | r19 |
-| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r19 |
-| cells | about 31,000 planned | 42,112 logic cells (see the specification's sizing) | r19 |
+| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | met: setup slack +0.192 ns at the slow corner, +1.690 ns typical, +2.504 ns fast | r26 |
+| ECO margin | 150 ps of setup slack at the slow corner | met (+0.192 ns) | r26 |
+| hold | met at the slow and fast corners | met: +0.059 ns slow, +0.068 ns typical, +0.023 ns fast | r26 |
+| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.51 to 1.07 ns at the slow corner; `clk` skew 1.186 ns, port skew 0.458 ns, clock-pin slew 109 ps at typical | r26 |
+| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r26 |
+| cells | about 31,000 planned | 42,112 logic cells (see the specification's sizing) | r26 |
 | utilization | 53% over the L at floorplan | 53.00% | r10 |
 | outline | 1.5:1 bounding box, north-east quarter cut out | 3012.96 x 2007.18 um core, frozen | r10 |
-| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r19 |
-| routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r19 |
-| static IR drop | 3% per rail | 1.57 mV (0.131%) from feed points every 200 um | r19 |
-| power | | 46.5 mW on the sustained workload | r19 |
+| utilization after routing | at most 60% over the L (the flow's ceiling) | 60.13%, not met | r26 |
+| pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r26 |
+| routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r26 |
+| static IR drop | 3% per rail | 1.33 mV (0.111%) from feed points every 200 um | r26 |
+| power | | 45.7 mW on the sustained workload | r26 |
 | bench mutants | 26 of 30, 14 of 20 in control | passes (27 of 30 caught) | CI |
 | coverage | 90% of lines and branches | passes | CI |
 
@@ -45,29 +45,28 @@ one flat level, so its timing is flat.
 Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on
 the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains with a buffer at every
 scan port, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a complete
-`make signoff` from a clean checkout in both modes at three corners (r17 for the r15 flow, r19, and r23 for the
-repair rounds). The recorded judgement of r19 passes 26 checks, among them equivalence with the synthesized netlist, crossings,
-structure, placement, macros, power grid, routing, antennas, power, static drop, DRC, LVS, corners, parasitics,
-constraints, clocks (clock-pin slew 120 ps) and goals. Hold is met at every corner. The RTL is frozen at r10, with
-the outline given there. The flow now times each corner as the sign-off does (r16), and its own extraction of the
-routed block gives the sign-off's setup slack.
+`make signoff` from a clean checkout in both modes at three corners (r17, r19, r23 and r26). The recorded
+judgement of r26 is `SIGNOFF OPEN` and passes 26 checks, among them setup and hold at every corner with the 150 ps
+margin for the late kit update, equivalence with the synthesized netlist, crossings, structure, placement, macros,
+power grid, routing, antennas, power, static drop, DRC, LVS, corners, parasitics, constraints, clocks and goals.
+The RTL is frozen at r10, with the outline given there. `make handoff` builds the LEF abstract and the Liberty
+models of the routed block, and its check passes on the r26 database (`doc/integration.rst`).
 
-Open, each in `signoff/pending` with its figure. The latest run, r23, repairs the routed block in three rounds on
-fresh extractions: five setup endpoints miss by up to 0.060 ns at the slow corner (TNS -0.111 ns), three pins are
-over their capacitance limit (worst 341 fF against 300 fF, and one SRAM output at 74.7 fF against 64 fF), and its
-routing and DRC fail with 19,399 routing rule markers and four spacing markers, because the repair wrote the
-database after the last extraction, which drops the router's patches. Commit cd75365 writes the database before
-each extraction, and that flow has not been run yet. The RTL check finds 41 registers whose next state differs
-from the RTL, most likely because synthesis drops constant flops. The 150 ps of setup slack that the plan keeps
-for the late kit update is not there either. The kit's extra DRC rules are left out as at a release of this size.
+Open, each in `signoff/pending` with its figure. Two SRAM data inputs are over their slew limit (0.668 ns against
+0.595 ns at the slow corner) and one SRAM output over its capacitance limit (68.9 fF against 64 fF), because the
+post-route repair judges those nets on its estimate and leaves them alone. The RTL check finds 41 registers whose
+next state differs from the RTL, most likely because synthesis drops constant flops. Outside the sign-off command,
+the floorplan script finds the utilization over the L at 60.13% after routing, over the flow's ceiling of 60%, and
+the repair after scan stitching still uses `sg13g2_buf_1` (79 fanout buffers in r26). The route stage's last two
+repair rounds changed nothing and only cost run time. The kit's extra DRC rules are left out as at a release of
+this size.
 
-The late kit update ran on the r17 database (r20, stopped at its first antenna round) and on the r19 database (r21):
-no banned cell remains and the ECO database is routed, but r21 misses setup by 1.671 ns and hold by 0.363 ns,
-because it routes every net again after a repair judged on the old wires. The ECO script now repairs the rerouted
-block on its extraction in up to three rounds; that script has not yet completed a run, and the ECO is not closed.
-`make handoff` builds the LEF abstract and the Liberty models of the routed block; on the r19 database its check
-passes (`doc/integration.rst`). The views of the ECO database have not been built yet. The design is not signed
-off.
+The late kit update ran on the r17 database (r20) and on the r19 database (r21, r22, r25). No banned cell remains
+and the ECO database is routed, but r21 misses setup by 1.671 ns and hold by 0.363 ns, because it routes every net
+again after a repair judged on the old wires, and its clock-pin slew fails. The ECO script now routes every net
+globally first, buffers slow clock sinks and SRAM pins over their limits, and repairs the rerouted block on its
+extraction in up to three rounds. Its run on the r26 database (r27) has not finished, so the ECO is not closed and
+the views of the ECO database have not been built. The design is not signed off.
 
 ## Layout of the repository
 
@@ -95,7 +94,7 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement, the floorplan check and the early constraint check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/dundalk_kpr/` |
-| `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair, then up to three rounds of repair on the routed block's extraction, each routing the changed nets in the same session and extracting again |
+| `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair, then up to four rounds of repair on the routed block's extraction, each routing the changed nets in the same session and extracting again |
 | `make final` | fill, the final database, netlist and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner), the hand-off views, and the ECO with its sign-off, scan shift and four-state runs and its hand-off views |
 | `make check` | the floorplan and scan check on the placed database |
