@@ -822,7 +822,7 @@ netlist, and the outline, macro placement and pins are unchanged from the frozen
 Synthesis maps most flops to drive-1 cells, and scan replacement keeps the drive, so the frozen design holds about
 8,500 ``sg13g2_sdfrbpq_1`` flops. Hold repair adds delay cells. The repairs of placement, clock tree and routing
 leave out ``sg13g2_buf_1``, whose fanout buffers took 0.4 to 0.5 ns a stage on the worst routed paths (runs/r23).
-The repair after scan stitching still uses it, so r26 holds 79 of them, all fanout buffers. The ECO replaces each
+The repair after scan stitching used it up to r26, which holds 79 of them, all fanout buffers. The ECO replaces each
 flop by its drive-2 version, which is 0.48 um wider, each ``sg13g2_buf_1`` by ``sg13g2_buf_2`` and each delay cell
 by ``sg13g2_buf_2`` before hold is repaired again. At 53% utilization the
 rows have room for the wider cells, which legalization places with the unchanged cells locked. The flow repairs

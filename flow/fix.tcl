@@ -7,6 +7,8 @@
 # fix_rounds.
 # In r23 each of three rounds still gained (-0.577, -0.400, -0.275, then -0.060 ns), so a fourth is allowed.
 set fix_rounds 4
+set pin_buffer sg13g2_buf_4
+source flow/macro_pins.tcl
 
 # snapshot of every signal and clock net's pins and every instance's master
 set block [ord::get_db_block]
@@ -74,19 +76,30 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # and hold with the flow's margins
     set_thread_count $threads
     global_route -start_incremental -allow_congestion
+    set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_]
+    puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
     # legalization moves only new and resized cells
     set changed 0
+    set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
             incr changed
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
         }
+    }
+    if {!$changed} {
+        global_route -end_incremental -allow_congestion
+        puts "post-route repair round $round changed nothing, misses left: [join $misses {, }]"
+        break
+    }
+    foreach inst $unchanged {
+        $inst setPlacementStatus LOCKED
     }
     detailed_placement
     foreach inst [$block getInsts] {
