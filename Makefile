@@ -196,7 +196,8 @@ $(KIT_UPDATE_DIR)/banned.txt: $(KIT_UPDATE_DIR)/kit.inputs
 	$(PYTHON_EXE) eco/kit_update.py $(KIT_UPDATE_DIR)
 
 $(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/eco.tcl eco/check_banned.tcl \
-    flow/config.tcl flow/corners.tcl flow/stream.py flow/picture.py constraints/flow.sdc constraints/func.sdc FORCE
+    flow/config.tcl flow/corners.tcl flow/macro_pins.tcl flow/stream.py flow/picture.py constraints/flow.sdc \
+    constraints/func.sdc FORCE
 	@mkdir -p $(ECO_DIR)
 	@{ sha256sum $(filter-out FORCE,$^) $(BUILD_DIR)/final.odb; openroad -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

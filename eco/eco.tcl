@@ -224,30 +224,11 @@ proc eco_slow_clock_sinks {} {
     }
     return $found
 }
-# macro pins over their slew or capacitance limit on the parasitics now read. Repair leaves these alone when its
-# estimate of the net is within the limit, as on the SRAM data pins of the routed r26 block.
-proc eco_macro_pin_misses {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators -verbose
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-        if {![regexp {^Pin (\S+) [\^v] } $line -> name]} continue
-        set pin [get_pins $name]
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-            lappend pins $pin
-        }
-    }
-    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$count && ![regexp {Pin } $text]} {
-        error "no pin read from the report of $count slew and capacitance misses"
-    }
-    return [lsort -unique $pins]
-}
 # The extraction drops the router's patches from the wires in memory (runs/r23), so each route is filled and
 # written before it is extracted, and the database of the last route is the result.
 set eco_rounds 3
 set pin_buffer sg13g2_buf_4
+source flow/macro_pins.tcl
 for {set round 1} {1} {incr round} {
     filler_placement $fill_cells
     global_connect
@@ -304,22 +285,9 @@ for {set round 1} {1} {incr round} {
     }
     puts "eco repair round $round put $clock_buffers_added buffers beside slow clock sinks"
 
-    # a buffer beside each macro pin over its limit, driving the input pin or the output's loads
-    set pin_buffers_added 0
-    foreach pin [eco_macro_pin_misses] {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] found x y
-        if {[$iterm isInputSignal]} {
-            set loads [list $pin]
-        } else {
-            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        }
-        insert_buffer -buffer_cell $pin_buffer -net [[$iterm getNet] getName] -load_pins $loads \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name eco_pin_buffer_${round}_$pin_buffers_added
-        incr pin_buffers_added
-    }
-    puts "eco repair round $round put $pin_buffers_added buffers beside macro pins"
+    # a buffer beside each macro pin over its limit
+    set pin_buffers [kpr_buffer_macro_pins $pin_buffer eco_pin_buffer_${round}_]
+    puts "eco repair round $round put $pin_buffers buffers beside macro pins"
     repair_design -max_utilization $repair_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
