@@ -58,14 +58,16 @@ post-route repair judges those nets on its estimate and leaves them alone. The R
 next state differs from the RTL, most likely because synthesis drops constant flops. Outside the sign-off command,
 the floorplan script finds the utilization over the L at 60.13% after routing, over the flow's ceiling of 60%, and
 the repair after scan stitching still uses `sg13g2_buf_1` (79 fanout buffers in r26). The route stage's last two
-repair rounds changed nothing and only cost run time. The kit's extra DRC rules are left out as at a release of
-this size.
+repair rounds changed nothing and only cost run time. Commit a0699b2 buffers macro pins left over their limits in
+each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair;
+its run (r28) has not finished. The kit's extra DRC rules are left out as at a release of this size.
 
 The late kit update ran on the r17 database (r20) and on the r19 database (r21, r22, r25). No banned cell remains
 and the ECO database is routed, but r21 misses setup by 1.671 ns and hold by 0.363 ns, because it routes every net
 again after a repair judged on the old wires, and its clock-pin slew fails. The ECO script now routes every net
 globally first, buffers slow clock sinks and SRAM pins over their limits, and repairs the rerouted block on its
-extraction in up to three rounds. Its run on the r26 database (r27) has not finished, so the ECO is not closed and
+extraction in up to three rounds. Its run on the r26 database (r27, with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
+unchanged into `flow/macro_pins.tcl`) has not finished, so the ECO is not closed and
 the views of the ECO database have not been built. The design is not signed off.
 
 ## Layout of the repository
