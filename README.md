@@ -67,7 +67,7 @@ and the ECO database is routed, but r21 misses setup by 1.671 ns and hold by 0.3
 again after a repair judged on the old wires, and its clock-pin slew fails. The ECO script now routes every net
 globally first, buffers slow clock sinks and SRAM pins over their limits, and repairs the rerouted block on its
 extraction in up to three rounds. Its run on the r26 database (r27, with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
-unchanged into `flow/macro_pins.tcl`) has not finished, so the ECO is not closed and
+into `flow/macro_pins.tcl` with only the buffer names changed) has not finished, so the ECO is not closed and
 the views of the ECO database have not been built. The design is not signed off.
 
 ## Layout of the repository
