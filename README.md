@@ -62,13 +62,18 @@ repair rounds changed nothing and only cost run time. Commit a0699b2 buffers mac
 each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair;
 its run (r28) has not finished. The kit's extra DRC rules are left out as at a release of this size.
 
-The late kit update ran on the r17 database (r20) and on the r19 database (r21, r22, r25). No banned cell remains
-and the ECO database is routed, but r21 misses setup by 1.671 ns and hold by 0.363 ns, because it routes every net
-again after a repair judged on the old wires, and its clock-pin slew fails. The ECO script now routes every net
-globally first, buffers slow clock sinks and SRAM pins over their limits, and repairs the rerouted block on its
-extraction in up to three rounds. Its run on the r26 database (r27, with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
-into `flow/macro_pins.tcl` with only the buffer names changed) has not finished, so the ECO is not closed and
-the views of the ECO database have not been built. The design is not signed off.
+The late kit update ran on the r17 database (r20), on the r19 database (r21, r22, r25) and on the r26 database
+(r27, `runs/r27_eco_on_r26.rst`), with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
+into `flow/macro_pins.tcl` with only the buffer names changed. The ECO routes every net globally first, swaps the
+banned cells, routes every net again, and repairs the rerouted block on its extraction in rounds, with a clock
+buffer beside slow clock sinks and a buffer beside each SRAM pin over its limit. No banned cell remains, and under
+the updated kit the ECO database meets setup with +0.155 ns at the slow corner and hold with +0.040 ns, and passes
+electrical, clocks (clock-pin slew 136 ps at typical), routing, antennas, DRC and LVS. Its first sign-off failed
+frozen on the configuration's list of exceptions, which commit eff93c5 corrects, and record, because the ECO had no
+recorded figures. One clock buffer of the ECO database drives 20 sinks against the library's fanout limit of 8.
+The hand-off views of the ECO database are built by hand from the `handoff-eco` recipe, because `make handoff-eco`
+in the r26 checkout would have rebuilt the flow from the stitching stage that commit a0699b2 changed. The design is
+not signed off.
 
 ## Layout of the repository
 
