@@ -281,7 +281,7 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - 0 (kit deck)
    * - :doc:`r27_eco_on_r26`
      - 84dab8a (ECO script), r26 database
-     - ECO under the late kit update with its sign-off; frozen failed on the listed exceptions, record not yet recorded
+     - ECO under the late kit update, sign-off open on rtl only (after the exceptions of eff93c5), hand-off check fails
      - 42,112
      - 1,254,554 cell area (sign-off)
      - +0.155

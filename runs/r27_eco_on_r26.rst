@@ -94,4 +94,18 @@ record failed because the ECO had no recorded figures.
 The sign-off counts 2,052 cells added, 9,946 resized and 7,128 moved, and 48,910 nets rerouted. The scan shift and
 four-state simulations of the ECO netlist ran in ``make signoff-eco``.
 
+``signoff run signoff/dundalk_kpr_eco.toml --record`` with the exceptions of commit eff93c5 then gave
+``SIGNOFF OPEN``: 28 checks pass, frozen among them, and only rtl is open, on the frozen design's pending row. Its
+figures are in ``runs/signoff.csv``.
+
+The hand-off views of the ECO database were built with the recipe of ``make handoff-eco`` run by hand. Their check
+fails on one shape::
+
+    error: LEF: obstruction on TopMetal1 at (17.58, 497.18, 3033.46, 510.82) lies outside the die outline
+    hand-off views: FAIL
+
+A TopMetal1 shape of the rerouted block reaches 0.34 um past the east edge of the die (x = 3033.12 um). The r26
+views pass the same check, so the shape comes from the ECO's reroute; it has not been traced to its net. DRC passes
+on the ECO GDS, whose deck does not check the die edge.
+
 ``runs/r27_eco_layout.png`` is the ECO database.

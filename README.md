@@ -59,8 +59,9 @@ next state differs from the RTL, most likely because synthesis drops constant fl
 the floorplan script finds the utilization over the L at 60.13% after routing, over the flow's ceiling of 60%, and
 the repair after scan stitching still uses `sg13g2_buf_1` (79 fanout buffers in r26). The route stage's last two
 repair rounds changed nothing and only cost run time. Commit a0699b2 buffers macro pins left over their limits in
-each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair;
-its run (r28) has not finished. The kit's extra DRC rules are left out as at a release of this size.
+each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair. Its
+run r28 (`runs/r28_macro_pin_buffers.rst`) clears the r26 pins, but the sign-off finds another SRAM output at
+64.24 fF against 64 fF, which the flow's extraction reads within the limit; the ECO has not been run on r28. The kit's extra DRC rules are left out as at a release of this size.
 
 The late kit update ran on the r17 database (r20), on the r19 database (r21, r22, r25) and on the r26 database
 (r27, `runs/r27_eco_on_r26.rst`), with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
@@ -69,11 +70,12 @@ banned cells, routes every net again, and repairs the rerouted block on its extr
 buffer beside slow clock sinks and a buffer beside each SRAM pin over its limit. No banned cell remains, and under
 the updated kit the ECO database meets setup with +0.155 ns at the slow corner and hold with +0.040 ns, and passes
 electrical, clocks (clock-pin slew 136 ps at typical), routing, antennas, DRC and LVS. Its first sign-off failed
-frozen on the configuration's list of exceptions, which commit eff93c5 corrects, and record, because the ECO had no
-recorded figures. One clock buffer of the ECO database drives 20 sinks against the library's fanout limit of 8.
-The hand-off views of the ECO database are built by hand from the `handoff-eco` recipe, because `make handoff-eco`
-in the r26 checkout would have rebuilt the flow from the stitching stage that commit a0699b2 changed. The design is
-not signed off.
+frozen on the configuration's list of exceptions, which commit eff93c5 corrects; the recorded run with that list is
+`SIGNOFF OPEN`, with 28 checks passed and only rtl open. One clock buffer of the ECO database drives 20 sinks against
+the library's fanout limit of 8. The hand-off views of the ECO database were built by hand from the `handoff-eco`
+recipe, because `make handoff-eco` in the r26 checkout would have rebuilt the flow from the stitching stage that
+commit a0699b2 changed, and their check fails: a TopMetal1 shape reaches 0.34 um past the die's east edge. The design
+is not signed off.
 
 ## Layout of the repository
 
