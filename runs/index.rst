@@ -289,3 +289,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.040
      -
      - 0 (kit deck)
+   * - :doc:`r28_macro_pin_buffers`
+     - a0699b2
+     - sign-off after ``make final``, open on rtl and one SRAM output's capacitance
+     - 42,112
+     - 1,227,149 cell area (sign-off)
+     - +0.240
+     - 0
+     - +0.021
+     - 7
+     - 0 (kit deck)

@@ -26,3 +26,28 @@ into play. The sign-off still finds one SRAM output just over its limit on its o
 
 The flow reads that pin within its limit, so the buffer step, which acts only on pins over the limit, did not
 touch it. A margin on the macro pins, as the repair keeps on the other pins, would catch such a pin.
+
+``signoff run`` gave ``SIGNOFF OPEN``: 27 checks pass, record among them, and rtl and electrical are open on their
+pending rows, whose electrical text still names the r26 pins. ``make handoff`` passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r26
+     - r28
+   * - setup slack slow / typical / fast (ns)
+     - +0.192 / +1.690 / +2.504
+     - +0.240 / +1.692 / +2.493
+   * - hold slack, worst (ns)
+     - +0.023
+     - +0.021
+   * - cell area (sign-off)
+     - 1,227,730 um2
+     - 1,227,149 um2
+   * - SRAM pins over their limits
+     - 3
+     - 1 (64.24 fF against 64 fF)
+
+The ECO has not been run on r28, so r26 with its ECO r27 stays the pair that the README reports.
+

@@ -61,7 +61,8 @@ the repair after scan stitching still uses `sg13g2_buf_1` (79 fanout buffers in 
 repair rounds changed nothing and only cost run time. Commit a0699b2 buffers macro pins left over their limits in
 each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair. Its
 run r28 (`runs/r28_macro_pin_buffers.rst`) clears the r26 pins, but the sign-off finds another SRAM output at
-64.24 fF against 64 fF, which the flow's extraction reads within the limit; the ECO has not been run on r28. The kit's extra DRC rules are left out as at a release of this size.
+64.24 fF against 64 fF, which the flow's extraction reads within the limit. r28 is `SIGNOFF OPEN` with 27 checks passed and +0.240 ns of
+setup slack; the ECO has not been run on it, so the table keeps r26. The kit's extra DRC rules are left out as at a release of this size.
 
 The late kit update ran on the r17 database (r20), on the r19 database (r21, r22, r25) and on the r26 database
 (r27, `runs/r27_eco_on_r26.rst`), with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
