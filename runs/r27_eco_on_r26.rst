@@ -2,7 +2,7 @@
 r27: the late kit update's ECO on the r26 database
 =====================================================================
 
-``make signoff-eco handoff-eco`` ran in the r26 checkout with the ECO script of commit 84dab8a, which routes every
+``make signoff-eco`` ran in the r26 checkout with the ECO script of commit 84dab8a, which routes every
 net globally before the swaps (r25), and in each repair round puts a clock buffer beside register clock pins whose
 routed edge is slower than 0.18 ns at the slow corner and a buffer beside each SRAM pin over its limit.
 
@@ -98,7 +98,7 @@ four-state simulations of the ECO netlist ran in ``make signoff-eco``.
 ``SIGNOFF OPEN``: 28 checks pass, frozen among them, and only rtl is open, on the frozen design's pending row. Its
 figures are in ``runs/signoff.csv``.
 
-The hand-off views of the ECO database were built with the recipe of ``make handoff-eco`` run by hand. Their check
+The hand-off views of the ECO database were built with the recipe of ``make handoff-eco``, outside make. Their check
 fails on one shape::
 
     error: LEF: obstruction on TopMetal1 at (17.58, 497.18, 3033.46, 510.82) lies outside the die outline

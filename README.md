@@ -73,7 +73,7 @@ the updated kit the ECO database meets setup with +0.155 ns at the slow corner a
 electrical, clocks (clock-pin slew 136 ps at typical), routing, antennas, DRC and LVS. Its first sign-off failed
 frozen on the configuration's list of exceptions, which commit eff93c5 corrects; the recorded run with that list is
 `SIGNOFF OPEN`, with 28 checks passed and only rtl open. One clock buffer of the ECO database drives 20 sinks against
-the library's fanout limit of 8. The hand-off views of the ECO database were built by hand from the `handoff-eco`
+the library's fanout limit of 8. The hand-off views of the ECO database were built outside make from the `handoff-eco`
 recipe, because `make handoff-eco` in the r26 checkout would have rebuilt the flow from the stitching stage that
 commit a0699b2 changed, and their check fails: a TopMetal1 shape reaches 0.34 um past the die's east edge. The design
 is not signed off.
