@@ -1,6 +1,6 @@
-=======================================================================
+===================================================================
 r24: the route stage again with the database written first, stopped
-=======================================================================
+===================================================================
 
 Commit cd75365 writes each routed database ahead of its extraction, in the post-route repair and in the ECO. Its
 route stage ran again in the r23 checkout (``make signoff``, which took up the route stage because

@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 r25: ECO repair rounds on the r19 database, stopped at round 1 (GRT-0703)
-=====================================================================
+=========================================================================
 
 The ECO script of commit 87b599a ran on the r19 final database in a clean checkout of that commit, with
 ``BUILD_DIR``, ``ECO_DIR`` and ``KIT_UPDATE_DIR`` pointing at the r19 build. Up to its first round it repeated r21

@@ -1,6 +1,6 @@
-=====================================================================
+=================================================================
 r26: timing-driven placement and no drive-1 repair buffers (open)
-=====================================================================
+=================================================================
 
 r23's worst routed paths had two causes. The fanout buffers of the repair were ``sg13g2_buf_1``, chained up to six
 deep on the select of ``u_gather`` and on the solver's operand wires, at 0.4 to 0.5 ns a stage on about 100 fF

@@ -1,6 +1,6 @@
-=====================================================================
+==================================================
 r27: the late kit update's ECO on the r26 database
-=====================================================================
+==================================================
 
 ``make signoff-eco`` ran in the r26 checkout with the ECO script of commit 84dab8a, which routes every
 net globally before the swaps (r25), and in each repair round puts a clock buffer beside register clock pins whose

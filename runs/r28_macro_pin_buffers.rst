@@ -1,6 +1,6 @@
-=====================================================================
+=============================================================
 r28: buffers beside SRAM pins in the post-route rounds (open)
-=====================================================================
+=============================================================
 
 r26 left two SRAM data inputs over their slew limit and one SRAM output over its capacitance limit, because the
 post-route repair judges those nets on its estimate. Commit a0699b2 puts a buffer beside each macro pin that the

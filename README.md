@@ -57,12 +57,13 @@ Open, each in `signoff/pending` with its figure. Two SRAM data inputs are over t
 post-route repair judges those nets on its estimate and leaves them alone. The RTL check finds 41 registers whose
 next state differs from the RTL, most likely because synthesis drops constant flops. Outside the sign-off command,
 the floorplan script finds the utilization over the L at 60.13% after routing, over the flow's ceiling of 60%, and
-the repair after scan stitching still uses `sg13g2_buf_1` (79 fanout buffers in r26). The route stage's last two
+in r26 the repair after scan stitching still used `sg13g2_buf_1` (79 fanout buffers). The route stage's last two
 repair rounds changed nothing and only cost run time. Commit a0699b2 buffers macro pins left over their limits in
 each post-route round, stops a round that changes nothing and keeps `sg13g2_buf_1` out of the stitching repair. Its
-run r28 (`runs/r28_macro_pin_buffers.rst`) clears the r26 pins, but the sign-off finds another SRAM output at
-64.24 fF against 64 fF, which the flow's extraction reads within the limit. r28 is `SIGNOFF OPEN` with 27 checks passed and +0.240 ns of
-setup slack; the ECO has not been run on it, so the table keeps r26. The kit's extra DRC rules are left out as at a release of this size.
+run r28 (`runs/r28_macro_pin_buffers.rst`) clears the r26 pins, but the sign-off finds another SRAM output at 64.24
+fF against 64 fF, which the flow's extraction reads within the limit. r28 is `SIGNOFF OPEN` with 27 checks passed
+and +0.240 ns of setup slack; the ECO has not been run on it, so the table keeps r26. The kit's extra DRC rules are
+left out as at a release of this size.
 
 The late kit update ran on the r17 database (r20), on the r19 database (r21, r22, r25) and on the r26 database
 (r27, `runs/r27_eco_on_r26.rst`), with the ECO script of commit 84dab8a, whose macro-pin step commit 1363e3a moved
