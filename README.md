@@ -25,7 +25,7 @@ flat.
 | iteration interval | at most 4 cycles | 4.000 cycles | bench `+test=workload` |
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
 | core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | met: setup slack +0.192 ns at the slow corner, +1.690 ns typical, +2.504 ns fast | r26 |
-| ECO margin | 150 ps of setup slack at the slow corner | met (+0.192 ns) | r26 |
+| ECO margin | 150 ps of setup slack at the slow corner | met (+0.192 ns); the update's wire capacitance then cost 0.268 ns before the ECO's repair | r26, r27 |
 | hold | met at the slow and fast corners | met: +0.059 ns slow, +0.068 ns typical, +0.023 ns fast | r26 |
 | clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.51 to 1.07 ns at the slow corner; `clk` skew 1.186 ns, port skew 0.458 ns, clock-pin slew 109 ps at typical | r26 |
 | SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r26 |
