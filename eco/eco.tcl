@@ -205,25 +205,21 @@ proc eco_misses {} {
     }
     foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
                               fanout [sta::max_fanout_violation_count] \
-                              "clock sink slew" [llength [concat {*}[dict values [eco_slow_clock_sinks]]]]] {
+                              "clock sink slew" [llength [concat {*}[dict values [kpr_slow_clock_sinks]]]]] {
         if {$count > 0} {
             lappend misses "$kind $count pins"
         }
+    }
+    set near [llength [kpr_macro_pin_misses $::macro_pin_margin]]
+    if {$near} {
+        lappend misses "macro pins within the margin of a limit $near pins"
     }
     return $misses
 }
 # register clock pins whose edge on the parasitics now read is slower than the flow's clock sink limit, by net.
 # The reroute of r21 gave four write-data flops of bank 5 a clock edge of 346 ps at the typical corner, on a leaf
-# net whose driver stands 420 um from them; the repair below puts a buffer beside such sinks.
-proc eco_slow_clock_sinks {} {
-    set found {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property $pin slew_max] > $::clock_sink_slew_max} {
-            dict lappend found [get_nets -of_objects $pin] $pin
-        }
-    }
-    return $found
-}
+# net whose driver stands 420 um from them; the repair below puts buffers beside such sinks.
+source flow/clock_sinks.tcl
 # The extraction drops the router's patches from the wires in memory (runs/r23), so each route is filled and
 # written before it is extracted, and the database of the last route is the result.
 set eco_rounds 3
@@ -266,27 +262,16 @@ for {set round 1} {1} {incr round} {
 
     global_route -start_incremental -allow_congestion
     # slow clock sinks first, since their buffers move the clock arrival that the timing repair then judges
-    set units [$block getDbUnitsPerMicron]
     set clock_buffers_added 0
-    dict for {sta_net pins} [eco_slow_clock_sinks] {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set count [llength $pins]
+    dict for {sta_net pins} [kpr_slow_clock_sinks] {
         set net_name [[sta::sta_to_db_net $sta_net] getName]
-        insert_buffer -buffer_cell [lindex $clock_buffers end] -net $net_name -load_pins $pins \
-            -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
-            -buffer_name eco_clock_slew_${round}_$clock_buffers_added
-        incr clock_buffers_added
+        incr clock_buffers_added [kpr_buffer_clock_sinks $net_name $pins [lindex $clock_buffers end] \
+            eco_clock_slew_${round}_ $clock_buffers_added $cell_fanout_limit]
     }
     puts "eco repair round $round put $clock_buffers_added buffers beside slow clock sinks"
 
-    # a buffer beside each macro pin over its limit
-    set pin_buffers [kpr_buffer_macro_pins $pin_buffer eco_pin_buffer_${round}_]
+    # a buffer beside each macro pin over, or within the margin of, its limit
+    set pin_buffers [kpr_buffer_macro_pins $pin_buffer eco_pin_buffer_${round}_ $macro_pin_margin]
     puts "eco repair round $round put $pin_buffers buffers beside macro pins"
     repair_design -max_utilization $repair_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization

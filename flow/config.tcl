@@ -44,6 +44,10 @@ set scan_enable_port scan_en
 set macro_area 1501024
 set utilization 0.53
 set aspect_ratio 1.5
+# the core outline fixed at RTL freeze (runs/r10), from the netlist of that run at the starting utilization; a later
+# netlist changes the utilization over it, not the outline
+set core_width 3012.96
+set core_height 2007.18
 set core_margin 10.08
 set channel_width 100.0
 set channel_width_min 80.0
@@ -51,6 +55,10 @@ set macro_halo 10.0
 set macro_back_gap 4.8
 set south_arm_scales {2 1 0}
 set west_arm_scales {4 3}
+# a routing obstruction of this width runs inside each outer die edge on the top routing layer: in r27 the ECO's
+# detailed route left a TopMetal1 jog whose shape reached 0.34 um past the east edge (runs/r27)
+set edge_keepout_layer TopMetal1
+set edge_keepout 1.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_pitch_tracks 4
@@ -109,9 +117,14 @@ set repair_utilization 70
 # for the typical corner, whose SRAM input slew limit is 80% of the slow corner's
 set repair_slew_margin 20
 set repair_cap_margin 20
+# after routing, a macro pin within this share of its slew or capacitance limit gets a buffer beside it
+# (flow/macro_pins.tcl), since the sign-off's extraction reads SRAM outputs up to 0.4% above the flow's (runs/r28)
+set macro_pin_margin 0.1
 # clock sink slew at the slow corner above which a clock net gets a buffer near its far sinks; the typical corner's
 # limit is 150 ps, and slow-corner clock slews run about 1.4 times the typical ones
 set clock_sink_slew_max 0.18
+# the standard-cell library's default_max_fanout, which a buffer beside slow clock sinks keeps to
+set cell_fanout_limit 8
 
 # routing
 set track_pitch_x 0.48

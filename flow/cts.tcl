@@ -173,15 +173,10 @@ detailed_placement
 # clock sink slew
 # a tree net whose far sinks see a slow edge first gets a larger driver; if that is not enough, a buffer beside
 # the slow sinks drives them
+source flow/clock_sinks.tcl
 proc slow_clock_sinks {} {
     estimate_parasitics -placement
-    set found {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property $pin slew_max] > $::clock_sink_slew_max} {
-            dict lappend found [get_nets -of_objects $pin] $pin
-        }
-    }
-    return $found
+    return [kpr_slow_clock_sinks]
 }
 set upsized 0
 set inserted 0
@@ -202,18 +197,8 @@ for {set round 0} {$round < 3} {incr round} {
             incr upsized
             continue
         }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set count [llength $pins]
-        insert_buffer -buffer_cell [lindex $clock_buffers end] -net $net_name -load_pins $pins \
-            -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
-            -buffer_name clock_slew_buffer_${round}_$inserted
-        incr inserted
+        incr inserted [kpr_buffer_clock_sinks $net_name $pins [lindex $clock_buffers end] clock_slew_buffer_${round}_ \
+            $inserted $cell_fanout_limit]
     }
     detailed_placement
 }

@@ -42,6 +42,10 @@ proc fix_misses {} {
             lappend misses "$kind $count pins"
         }
     }
+    set near [llength [kpr_macro_pin_misses $::macro_pin_margin]]
+    if {$near} {
+        lappend misses "macro pins within the margin of a limit $near pins"
+    }
     return $misses
 }
 
@@ -76,7 +80,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # and hold with the flow's margins
     set_thread_count $threads
     global_route -start_incremental -allow_congestion
-    set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_]
+    set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_ $macro_pin_margin]
     puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization

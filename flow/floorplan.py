@@ -43,6 +43,7 @@ macro_area = number("macro_area")
 measured_macro_area = sum(inst.getMaster().getArea() for inst in macros) / units ** 2
 if len(macros) != 10 or abs(measured_macro_area - macro_area) > 1.0:
     sys.exit(f"error: {len(macros)} macros of {measured_macro_area:.0f} um2, expected 10 of {macro_area:.0f} um2")
+# the outline is fixed at RTL freeze; the size that this netlist would give at the starting utilization is reported
 utilization = number("utilization")
 aspect_ratio = number("aspect_ratio")
 l_area = (cell_area + macro_area) / utilization
@@ -63,8 +64,10 @@ back_gap = dbu(number("macro_back_gap"))
 
 # core on whole sites and rows
 # a macro is not a whole number of sites or rows, so flush macros keep a gap of under one site or row to the edge
-core_width = round(dbu(width) / site_width) * site_width
-core_height = round(dbu(height) / row_height) * row_height
+core_width = dbu(number("core_width"))
+core_height = dbu(number("core_height"))
+if core_width % site_width or core_height % row_height:
+    sys.exit(f"error: core outline {core_width / units} x {core_height / units} um is not whole sites and rows")
 notch_x = round(core_width / 2 / site_width) * site_width
 notch_y = round(core_height / 2 / row_height) * row_height
 core_x0 = margin_x
@@ -123,6 +126,16 @@ design.evalTclString(
         setting("site"), " ".join(str(value / units) for value in die_points),
         " ".join(str(value / units) for value in core_points)))
 design.evalTclString("make_tracks")
+
+# routing obstructions inside the outer die edges on the top routing layer; the notch edges border the reserved
+# obstruction of the notch already
+keepout_layer = block.getTech().findLayer(setting("edge_keepout_layer"))
+if keepout_layer is None:
+    sys.exit(f"error: no layer {setting('edge_keepout_layer')}")
+keepout = dbu(number("edge_keepout"))
+for x0, y0, x1, y1 in [(0, 0, keepout, die_y1), (0, 0, die_x1, keepout), (die_x1 - keepout, 0, die_x1, die_corner_y),
+                       (0, die_y1 - keepout, die_corner_x, die_y1)]:
+    odb.dbObstruction_create(block, keepout_layer, x0, y0, x1, y1)
 
 
 def pin_side(inst):
@@ -221,7 +234,8 @@ lines = [
     f"standard cell area     {cell_area:12.1f} um2",
     f"macro area             {macro_area:12.1f} um2",
     f"core bounding box      {core_width / units:.2f} x {core_height / units:.2f} um"
-    f" (ratio {core_width / core_height:.3f})",
+    f" (ratio {core_width / core_height:.3f}), fixed at RTL freeze",
+    f"outline at {100 * utilization:.0f} %          {width:.2f} x {height:.2f} um from this netlist",
     f"die bounding box       {die_x1 / units:.2f} x {die_y1 / units:.2f} um",
     f"re-entrant corner      {corner_x / units:.2f} {corner_y / units:.2f} um",
     f"core area over the L   {l_core / units ** 2:12.1f} um2",

@@ -1,7 +1,10 @@
 module kpr_multiplier #(
   parameter int A_WIDTH = 18,
   parameter int B_WIDTH = 18,
-  parameter int OUTPUTS = 1
+  parameter int OUTPUTS = 1,
+  // the low bits of the product that are held; fewer than A_WIDTH + B_WIDTH where the operands' range
+  // keeps the upper bits zero, so that no register holds a constant
+  parameter int PRODUCT_WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic                                    clk,
   input  logic                                    scan_en,
@@ -9,7 +12,7 @@ module kpr_multiplier #(
   input  logic [OUTPUTS-1:0]                      product_enable,
   input  logic [A_WIDTH-1:0]                      operand_a,
   input  logic [B_WIDTH-1:0]                      operand_b,
-  output logic [OUTPUTS-1:0][A_WIDTH+B_WIDTH-1:0] product
+  output logic [OUTPUTS-1:0][PRODUCT_WIDTH-1:0]   product
 );
 
   localparam int WIDTH = A_WIDTH + B_WIDTH;
@@ -56,11 +59,11 @@ module kpr_multiplier #(
   logic [ROWS-1:0]                    negative;
   logic [ROWS-1:0][WIDTH-1:0]         partial;
   logic                               operand_clk;
-  logic [WIDTH-1:0]                   sum_q;
-  logic [WIDTH-1:0]                   carry_q;
+  logic [PRODUCT_WIDTH-1:0]           sum_q;
+  logic [PRODUCT_WIDTH-1:0]           carry_q;
   logic                               negative_q;
   logic [WIDTH-1:0]                   correction;
-  logic [WIDTH-1:0]                   total;
+  logic [PRODUCT_WIDTH-1:0]           total;
 
   assign recoded = {operand_b, 1'b0};
 
@@ -126,18 +129,18 @@ module kpr_multiplier #(
   );
 
   always_ff @(posedge operand_clk) begin
-    sum_q <= g_level[LEVELS].rows[0];
-    carry_q <= g_level[LEVELS].rows[1];
+    sum_q <= g_level[LEVELS].rows[0][PRODUCT_WIDTH-1:0];
+    carry_q <= g_level[LEVELS].rows[1][PRODUCT_WIDTH-1:0];
     negative_q <= negative[ROWS-1];
   end
 
-  // stage 2
+  // stage 2, modulo 2^PRODUCT_WIDTH
   assign correction = sign_correction() | (WIDTH'(negative_q) << LAST_NEGATE);
-  assign total = sum_q + carry_q + correction;
+  assign total = sum_q + carry_q + correction[PRODUCT_WIDTH-1:0];
 
   for (genvar k = 0; k < OUTPUTS; k++) begin : g_output
-    logic             product_clk;
-    logic [WIDTH-1:0] product_q;
+    logic                     product_clk;
+    logic [PRODUCT_WIDTH-1:0] product_q;
 
     kpr_clock_gate u_gate_product (
       .clk      (clk),

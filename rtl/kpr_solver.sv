@@ -169,6 +169,7 @@ module kpr_solver
   logic                      negative;
   logic                      zero;
   logic [16:0]               seed;
+  logic [15:0]               seed_fraction_q;
   logic [16:0]               seed_q;
   logic [17:0]               seed_error;
   logic [17:0]               error;
@@ -472,9 +473,12 @@ module kpr_solver
     .gated_clk(c17_clk)
   );
 
+  // every table entry lies in [2^16, 2^17), so bit 16 of the seed is a constant 1 and only the fraction is held
   always_ff @(posedge c17_clk) begin
-    seed_q <= seed;
+    seed_fraction_q <= seed[15:0];
   end
+
+  assign seed_q = {1'b1, seed_fraction_q};
 
   kpr_clock_gate u_gate_c18 (
     .clk      (clk),

@@ -51,7 +51,7 @@ module kpr_test (
   logic [0:0][33:0]          gradient_y_product;
   logic [0:0][33:0]          gradient_s_product;
   logic [0:0][38:0]          trace_product;
-  logic [0:0][53:0]          edge_product;
+  logic [0:0][49:0]          edge_product;
 
   logic signed [18:0]        trace;
   logic [33:0]               f_value;
@@ -188,9 +188,11 @@ module kpr_test (
     .product       (trace_product)
   );
 
+  // both operands are unsigned, so the product is below 2^50 and its upper four bits are zero
   kpr_multiplier #(
-    .A_WIDTH(36),
-    .B_WIDTH(18)
+    .A_WIDTH      (36),
+    .B_WIDTH      (18),
+    .PRODUCT_WIDTH(50)
   ) u_edge (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -222,7 +224,7 @@ module kpr_test (
   assign value_scaled = 26'(value_magnitude >> 10);
   assign contrast = (value_scaled[25:16] != '0) ? 16'hffff : value_scaled[15:0];
   assign contrast_pass = value_scaled >= 26'(contrast_third);
-  assign edge_pass = f_positive_third && {7'd0, trace_product[0], 8'd0} < edge_product[0];
+  assign edge_pass = f_positive_third && {7'd0, trace_product[0], 8'd0} < 54'(edge_product[0]);
 
   always_ff @(posedge output_clk) begin
     kp_word <= {fields_third.relocations, contrast, fields_third.o_s, fields_third.o_y, fields_third.o_x, fields_third.polarity, fields_third.octave, fields_third.s, fields_third.y, fields_third.x};
