@@ -239,6 +239,12 @@ for {set round 1} {1} {incr round} {
     set misses [eco_misses]
     puts "eco repair round $round: [expr {[llength $misses] ? [join $misses {, }] : {no miss}}]"
     if {![llength $misses]} break
+    # the same misses as at the start of the last round: that round made no progress
+    if {$round > 1 && $misses eq $previous_misses} {
+        puts "eco repair round $round: the last round left the same misses, so the rounds stop"
+        break
+    }
+    set previous_misses $misses
     if {$round > $eco_rounds} {
         puts "eco repair stopped after $eco_rounds rounds with misses left"
         break

@@ -74,6 +74,13 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     set misses [fix_misses]
     puts "post-route repair round $round on $spef_name: [expr {[llength $misses] ? [join $misses {, }] : {no miss}}]"
     if {![llength $misses]} break
+    # a round that leaves the same misses as the one before made no progress: in r28 rounds 2 to 4 each resized a
+    # cell and left the same fanout miss, a net whose ninth load is an antenna diode (runs/r28)
+    if {$round > 1 && $misses eq $previous_misses} {
+        puts "post-route repair round $round: the last round left the same misses, so the rounds stop"
+        break
+    }
+    set previous_misses $misses
 
     # repair
     # new and changed nets are estimated from incremental global-route guides; electrical repair first, then setup
