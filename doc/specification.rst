@@ -428,7 +428,12 @@ iteration:
      -
 
 The contrast and edge products (three and two) run after the decision on narrow multipliers of their own in
-``kpr_test``, so they are not in this pool. The fixed steps of the schedule are the following:
+``kpr_test``, so they are not in this pool. The edge product multiplies two unsigned operands, the 34-bit ``F``
+and the 16-bit threshold, on a 36 x 18 signed multiplier, so it is below 2\ :sup:`50` and the multiplier holds only
+its low 50 bits. Every entry of the reciprocal table has bit 16 set, so the solver holds only bits 15:0 of the
+seed ``r0``. No register of the block holds a constant in this way, since synthesis removes such registers and the
+netlist would then no longer match the RTL register by register (run r29). The fixed steps of the schedule are the
+following:
 
 .. list-table::
    :header-rows: 1
@@ -685,8 +690,9 @@ is three quarters of its bounding box, so a box of height H has ``1.5 H^2 = 4/3 
 The plan started from an estimated cell area of 0.60 mm\ :sup:`2`, which gave a core bounding box of about
 2,820 x 1,880 um. The synthesized area after scan replacement of run r03 is 0.904 mm\ :sup:`2`, so the L core is
 (0.904 + 1.501) / 0.53 = 4.54 mm\ :sup:`2`, the box is 6.05 mm\ :sup:`2`, and H = 2,007 um. The core bounding
-box is 3012.96 x 2007.18 um, and the re-entrant corner lies at half of each side. The outline is recomputed at
-every synthesis until RTL freeze and then fixed.
+box is 3012.96 x 2007.18 um, and the re-entrant corner lies at half of each side. The outline was recomputed at
+every synthesis until RTL freeze (run r10) and is now fixed: ``flow/config.tcl`` holds the core size, and the
+floorplan reports the utilization that a later netlist gives over it (52.97% for the netlist of run r29).
 
 Macros
 ------

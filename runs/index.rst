@@ -299,3 +299,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.021
      - 7
      - 0 (kit deck)
+   * - :doc:`r29_constant_registers`
+     - 19073c6
+     - ``make signoff``; sign-off passes once the pending rows of rtl and electrical go
+     - 42,108
+     - 1,227,033 cell area (sign-off)
+     - +0.174
+     - 0
+     - +0.051
+     - 5
+     - 0 (kit deck)
