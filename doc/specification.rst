@@ -807,7 +807,11 @@ Test
 Every flop is a scan flop. There are eight chains, stitched by placement. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``hclk``, so the two domains never share a chain, and no chain ends on the first stage of a
 synchronizer. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the RTL ``scan_out`` is tied to 0 and
-the flow connects it.
+the flow connects it. Each chain ends on a flop that stays known after reset in functional operation, so
+``scan_out`` is never unknown there. Such a flop has a reset, and no flop without a reset and no SRAM output
+reaches its data or clock input through any cell. The reset inputs themselves are not followed, because the
+reset network settles within the minimum reset length. Such flops are few (58 of 8,503 in run r30) and lie in the
+control logic, so each chain takes the one nearest its region as its last flop.
 
 Register banks that load under an enable (bank slices, landing and neighborhood registers, queue and FIFO
 entries, solver stages, threshold and hold registers) are clocked through ``kpr_clock_gate``, which contains

@@ -166,6 +166,8 @@ foreach net [$block getNets] {
 }
 puts "eco changed [dict size $changed] instances and touched [dict size $touched] nets; the wires of\
     $destroyed nets are routed again"
+# stale networks of the frozen extraction, as in the rounds below
+estimate_parasitics -placement
 global_route -end_incremental -allow_congestion
 global_connect
 
@@ -300,6 +302,10 @@ for {set round 1} {1} {incr round} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+    # the extraction read for the repair still holds the networks of nets whose pins the repair changed or freed, and
+    # the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
+    # segmentation fault. A placement estimate of every net replaces them first.
+    estimate_parasitics -placement
     global_route -end_incremental -allow_congestion
 
     # wires of the nets whose pins changed or moved

@@ -105,6 +105,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         }
     }
     if {!$changed} {
+        estimate_parasitics -placement
         global_route -end_incremental -allow_congestion
         puts "post-route repair round $round changed nothing, misses left: [join $misses {, }]"
         break
@@ -119,6 +120,10 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         }
     }
     check_placement
+    # the extraction read for the repair still holds the networks of nets whose pins the repair changed or freed,
+    # and the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
+    # segmentation fault. A placement estimate of every net replaces them first.
+    estimate_parasitics -placement
     global_route -end_incremental -allow_congestion
 
     # a net whose pins changed or moved loses its wires and is routed again

@@ -146,7 +146,7 @@ def split(group, parts):
 two_opt_window = int(setting("scan_two_opt_window"))
 
 
-def serpentine(group):
+def serpentine(group, end):
     xs = [location(unit[0])[0] for unit in group]
     ys = [location(unit[0])[1] for unit in group]
     area = max(1.0, (max(xs) - min(xs)) * (max(ys) - min(ys)))
@@ -177,26 +177,85 @@ def serpentine(group):
                 if after < before - 1:
                     order[i + 1:j + 1] = reversed(order[i + 1:j + 1])
                     improved = True
-    group = [group[index] for index in order]
-
-    # scan_out is seen in functional mode too, so the chain ends on a flop that reset defines
-    last = max(index for index, unit in enumerate(group)
-               if unit[-1].getName() not in first_stages and has_reset(unit[-1]))
-    group.append(group.pop(last))
+    group = [group[index] for index in order] + [end]
     return [flop for unit in group for flop in unit]
 
 
 def has_reset(flop):
-    source = driver(flop.findITerm("RESET_B").getNet())
+    net = flop.findITerm("RESET_B").getNet()
+    source = driver(net) if net is not None else None
     return source is not None and not source.getInst().getMaster().getName().startswith("sg13g2_tie")
 
 
+# flops that stay known after reset in functional mode
+# an unknown value starts at a flop without reset or at a macro output and is followed forward through every cell;
+# reset pins are not followed, because the reset network settles within the minimum reset length, and neither are
+# scan data pins, because scan_en is 0
+unknown_nets = set()
+pending = []
+for inst in block.getInsts():
+    is_source = inst.getMaster().isBlock() or (inst.findITerm("SCD") is not None and not has_reset(inst))
+    if is_source:
+        pending += [iterm.getNet() for iterm in inst.getITerms()
+                    if iterm.isOutputSignal() and iterm.getNet() is not None]
+while pending:
+    net = pending.pop()
+    if net.getId() in unknown_nets:
+        continue
+    unknown_nets.add(net.getId())
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or iterm.getMTerm().getName() in ("RESET_B", "SCD"):
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().isBlock():
+            continue
+        pending += [other.getNet() for other in inst.getITerms()
+                    if other.isOutputSignal() and other.getNet() is not None]
+settled = {flop.getName() for flop in flops
+           if has_reset(flop) and flop.getName() not in first_stages
+           and flop.findITerm("Q").getNet() is not None and flop.findITerm("Q").getNet().getId() not in unknown_nets}
+print(f"flops that stay known after reset {len(settled)} of {len(flops)}")
+
+
+def centroid(group):
+    points = [location(unit[0]) for unit in group]
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+def regions_of(units, parts):
+    regions = split(units, parts)
+    regions.sort(key=lambda group: centroid(group)[0])
+    return regions
+
+
+def nearest_pairs(groups, ends):
+    pairs = sorted((abs(centroid(group)[0] - location(end[0])[0]) + abs(centroid(group)[1] - location(end[0])[1]),
+                    group_index, end_index)
+                   for group_index, group in enumerate(groups) for end_index, end in enumerate(ends))
+    chosen = {}
+    used = set()
+    for _, group_index, end_index in pairs:
+        if group_index not in chosen and end_index not in used:
+            chosen[group_index] = end_index
+            used.add(end_index)
+    return chosen
+
+
+# scan_out is seen in functional mode too, so each chain ends on a flop that stays known after reset. Such flops
+# are few and sit in the control logic, so the ends are chosen nearest each chain's region and taken out of the
+# regions before these are split again.
 chains = {}
 for port, indices in chain_plan.items():
-    regions = split(units_of[port], len(indices))
-    regions.sort(key=lambda group: sum(location(unit[0])[0] for unit in group) / len(group))
-    for index, group in zip(indices, regions):
-        chains[index] = serpentine(group)
+    candidates = [unit for unit in units_of[port] if len(unit) == 1 and unit[0].getName() in settled]
+    if len(candidates) < len(indices):
+        sys.exit(f"error: {len(candidates)} flops on {port} stay known after reset, {len(indices)} chains need one each")
+    first_regions = regions_of(units_of[port], len(indices))
+    ends = [candidates[end_index] for end_index in nearest_pairs(first_regions, candidates).values()]
+    end_names = {end[0].getName() for end in ends}
+    regions = regions_of([unit for unit in units_of[port] if unit[0].getName() not in end_names], len(indices))
+    pairing = nearest_pairs(regions, ends)
+    for index, (group_index, group) in zip(indices, enumerate(regions)):
+        chains[index] = serpentine(group, ends[pairing[group_index]])
 
 # constant driver removal, buffers included
 def remove_constant(output):
