@@ -83,6 +83,7 @@ set utilization_max 0.60
 set channel_density 60
 set tie_separation 5.0
 set tie_fanout 8
+set tie_share_radius 40.0
 set max_routing_layer TopMetal1
 set min_routing_layer Metal2
 set flow_sdc constraints/flow.sdc

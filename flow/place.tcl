@@ -39,6 +39,85 @@ foreach west $macros {
 # had single-fanout nets of 120 fF on its worst paths (runs/r23)
 global_placement -density $place_density -routability_driven -timing_driven
 
+# shared ties
+# repair_tie_fanout gives every load a tie cell of its own: 8,582 sg13g2_tiehi on the r30 placement, most of them
+# on the reset pins of flops without reset, and 72,800 um2 with the sg13g2_tielo cells. Once the loads are placed,
+# each tie takes the loads of its nearest neighbours within tie_share_radius, up to tie_fanout loads.
+proc kpr_tie_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc kpr_share_ties {master_name output fanout radius} {
+    set block [ord::get_db_block]
+    set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
+    set grid [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        lassign [$inst getLocation] x y
+        dict lappend grid [list [expr {$x / $reach}] [expr {$y / $reach}]] $inst
+        lappend ties $inst
+    }
+    set removed [dict create]
+    foreach tie $ties {
+        if {[dict exists $removed $tie]} continue
+        set net [[$tie findITerm $output] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$tie getLocation] x y
+        set column [expr {$x / $reach}]
+        set row [expr {$y / $reach}]
+        set neighbours {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {![dict exists $grid $key]} continue
+                foreach other [dict get $grid $key] {
+                    if {$other eq $tie || [dict exists $removed $other]} continue
+                    lassign [$other getLocation] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$distance <= $reach} {
+                        lappend neighbours [list $distance $other]
+                    }
+                }
+            }
+        }
+
+        # nearest first, while the loads stay within the fanout
+        set loads [llength [kpr_tie_loads $net]]
+        foreach pair [lsort -integer -index 0 $neighbours] {
+            set other [lindex $pair 1]
+            set other_net [[$other findITerm $output] getNet]
+            set other_loads [expr {$other_net eq "NULL" ? {} : [kpr_tie_loads $other_net]}]
+            if {$loads + [llength $other_loads] > $fanout} continue
+            foreach iterm $other_loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr loads [llength $other_loads]
+            dict set removed $other 1
+            odb::dbInst_destroy $other
+            if {$other_net ne "NULL"} {
+                odb::dbNet_destroy $other_net
+            }
+        }
+
+        # a tie left without loads serves nothing
+        if {$loads == 0} {
+            dict set removed $tie 1
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "shared ties: [llength $ties] $master_name cells, [dict size $removed] removed"
+}
+kpr_share_ties {*}$tie_low $tie_fanout $tie_share_radius
+kpr_share_ties {*}$tie_high $tie_fanout $tie_share_radius
+
 # the detailed placer treats every blockage as hard, so the channel caps end with global placement
 foreach blockage [$block getBlockages] {
     if {![$blockage isSystemReserved]} {
