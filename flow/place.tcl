@@ -59,6 +59,9 @@ proc kpr_share_ties {master_name output fanout radius} {
     set ties {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} continue
+        # a tie that drives a port stays as it is (scan_out before stitching)
+        set net [[$inst findITerm $output] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} continue
         lassign [$inst getLocation] x y
         dict lappend grid [list [expr {$x / $reach}] [expr {$y / $reach}]] $inst
         lappend ties $inst
