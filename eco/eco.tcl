@@ -81,7 +81,8 @@ set replacements {
 }
 # every net is routed globally first, because the incremental router can only update a net of its own session, and
 # the repair rounds change nets that the swaps leave alone (GRT-0703, runs/r25)
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $eco/route_congestion.rpt
 global_route -start_incremental -allow_congestion
 set swapped [dict create]
 set unmatched {}
@@ -168,7 +169,7 @@ puts "eco changed [dict size $changed] instances and touched [dict size $touched
     $destroyed nets are routed again"
 # stale networks of the frozen extraction, as in the rounds below
 estimate_parasitics -placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $eco/route_congestion.rpt
 global_connect
 
 # detailed route of the touched nets
@@ -212,7 +213,7 @@ proc eco_misses {} {
             lappend misses "$kind $count pins"
         }
     }
-    set near [llength [kpr_macro_pin_misses $::macro_pin_margin]]
+    set near [llength [kpr_limit_pin_misses macro $::macro_pin_margin]]
     if {$near} {
         lappend misses "macro pins within the margin of a limit $near pins"
     }
@@ -281,6 +282,9 @@ for {set round 1} {1} {incr round} {
     # a buffer beside each macro pin over, or within the margin of, its limit
     set pin_buffers [kpr_buffer_macro_pins $pin_buffer eco_pin_buffer_${round}_ $macro_pin_margin]
     puts "eco repair round $round put $pin_buffers buffers beside macro pins"
+    set driver_buffers [kpr_buffer_driver_pins $driver_buffer eco_driver_buffer_${round}_ $driver_pin_margin \
+        $driver_far_distance]
+    puts "eco repair round $round put $driver_buffers buffers beside cell outputs"
     repair_design -max_utilization $repair_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
@@ -306,7 +310,7 @@ for {set round 1} {1} {incr round} {
     # the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
     # segmentation fault. A placement estimate of every net replaces them first.
     estimate_parasitics -placement
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $eco/round_congestion.rpt
 
     # wires of the nets whose pins changed or moved
     set round_touched 0

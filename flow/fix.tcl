@@ -42,7 +42,7 @@ proc fix_misses {} {
             lappend misses "$kind $count pins"
         }
     }
-    set near [llength [kpr_macro_pin_misses $::macro_pin_margin]]
+    set near [llength [kpr_limit_pin_misses macro $::macro_pin_margin]]
     if {$near} {
         lappend misses "macro pins within the margin of a limit $near pins"
     }
@@ -89,6 +89,9 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     global_route -start_incremental -allow_congestion
     set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_ $macro_pin_margin]
     puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
+    set driver_buffers [kpr_buffer_driver_pins $driver_buffer fix_driver_buffer_${round}_ $driver_pin_margin \
+        $driver_far_distance]
+    puts "post-route repair round $round put $driver_buffers buffers beside cell outputs"
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
@@ -106,7 +109,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
     if {!$changed} {
         estimate_parasitics -placement
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -congestion_report_file $build/fix_congestion.rpt
         puts "post-route repair round $round changed nothing, misses left: [join $misses {, }]"
         break
     }
@@ -124,7 +127,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # and the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
     # segmentation fault. A placement estimate of every net replaces them first.
     estimate_parasitics -placement
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/fix_congestion.rpt
 
     # a net whose pins changed or moved loses its wires and is routed again
     set dirty 0

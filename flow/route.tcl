@@ -76,7 +76,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utiliz
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $build/repair_congestion.rpt
 estimate_parasitics -global_routing
 report_slack $build/slack_global_route_repair.txt
 
