@@ -165,13 +165,13 @@ model is therefore optimistic by the spread between the earliest and the latest 
 the fast corner of run r19, with the sign-off's derates and 15 fF, that spread was 0.24 ns (2.032 against
 2.274 ns).
 
-The figures below are from the database of run r26, at 15 fF on the output and for a rising clock and output.
+The figures below are from the hand-off views of run r31, at 15 fF on the output and for a rising clock and output.
 
 ========================================  =============  =============  =============
 Figure                                    slow           typical        fast
 ========================================  =============  =============  =============
-``clk`` insertion delay, min / max (ns)   2.456 / 3.862  1.582 / 2.447  1.097 / 1.665
-``clk`` to ``kp_valid`` (ns)              4.495          2.814          1.901
+``clk`` insertion delay, min / max (ns)   2.594 / 3.908  1.651 / 2.472  1.127 / 1.685
+``clk`` to ``kp_valid`` (ns)              4.638          2.888          1.934
 ========================================  =============  =============  =============
 
 The die's bounding box in that database is 3033.12 x 2029.86 um.

@@ -813,6 +813,10 @@ reaches its data or clock input through any cell. The reset inputs themselves ar
 reset network settles within the minimum reset length. Such flops are few (58 of 8,503 in run r30) and lie in the
 control logic, so each chain takes the one nearest its region as its last flop.
 
+Every scan flop of the kit has a reset pin, so a flop without a reset has it tied high. One tie cell serves up to
+eight tied pins (the library's fanout limit) within 40 um, and the same holds for the tied test pins of the SRAMs.
+A tie cell for each pin would take 72,800 um\ :sup:`2`, 1.6% of the L (run r31).
+
 Register banks that load under an enable (bank slices, landing and neighborhood registers, queue and FIFO
 entries, solver stages, threshold and hold registers) are clocked through ``kpr_clock_gate``, which contains
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gated clock therefore runs during shift. With

@@ -309,3 +309,23 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.051
      - 5
      - 0 (kit deck)
+   * - :doc:`r30_chain_ends`
+     - eedc5ee
+     - ``make signoff``; sign-off open on one flop output over its capacitance limit
+     - 42,108
+     - 1,226,905 cell area (sign-off)
+     - +0.158
+     - 0
+     - +0.044
+     - 4
+     - 0 (kit deck)
+   * - :doc:`r31_shared_ties`
+     - c609c03
+     - ``make signoff``; sign-off passes
+     - 42,108
+     - 1,165,913 cell area (sign-off)
+     - +0.248
+     - 0
+     - +0.050
+     - 0
+     - 0 (kit deck)

@@ -1,19 +1,19 @@
 name,figure,value
 dundalk_kpr,bench_iteration_interval_cycles,4
 dundalk_kpr,bench_relocation_loop_cycles,28
-dundalk_kpr,cell_area_um2,1.22773e+06
+dundalk_kpr,cell_area_um2,1.16591e+06
 dundalk_kpr,core_area_um2,6.04755e+06
 dundalk_kpr,die_area_um2,6.15681e+06
 dundalk_kpr,excepted_endpoints,284
 dundalk_kpr,exceptions,14
-dundalk_kpr,hold_slack_ns,0.023121
+dundalk_kpr,hold_slack_ns,0.050263
 dundalk_kpr,max_delays_ns,48.333
 dundalk_kpr,period_ns,8.333
-dundalk_kpr,power_mw,45.7219
-dundalk_kpr,setup_slack_ns,0.191902
-dundalk_kpr,synth_cells,42144
-dundalk_kpr,timed_endpoints,37164
-dundalk_kpr,wire_length_um,5.8555e+06
+dundalk_kpr,power_mw,45.7545
+dundalk_kpr,setup_slack_ns,0.248273
+dundalk_kpr,synth_cells,42108
+dundalk_kpr,timed_endpoints,37134
+dundalk_kpr,wire_length_um,4.92805e+06
 dundalk_kpr_eco,bench_iteration_interval_cycles,4
 dundalk_kpr_eco,bench_relocation_loop_cycles,28
 dundalk_kpr_eco,cell_area_um2,1.25455e+06
