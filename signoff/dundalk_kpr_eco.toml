@@ -33,5 +33,5 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/dundalk_kpr/final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order", "placement"]
-except = ["*$_*", "_*_", "fanout*", "place*", "hold*", "input*", "eco_clock_slew*"]
-reason = "the ECO swaps the drive-1 scan flops (register names ending in $_ and the flop type) and the drive-1 fanout buffers for their drive-2 twins, one site wider, turns the hold delay cells into sg13g2_buf_2 with new hold buffers beside them, and its repair resizes synthesized gates (_N_), port buffers (input) and the buffers of the timing-driven placement (place). A clock buffer (eco_clock_slew) goes beside register clock pins whose edge on the rerouted wires is slower than the flow's clock sink limit, as the clock tree stage does. Legalization moves only these cells, and macros, ports and every other cell stay in place."
+except = ["*$_*", "_*_", "hold*"]
+reason = "the ECO swaps the drive-1 scan flops (register names ending in $_ and the flop type) for their drive-2 twins, one site wider, turns the hold delay cells into sg13g2_buf_2 with new hold buffers beside them (hold), and its repair resizes synthesized gates (_N_). On the r31 database it left the fanout, port and placement buffers as they were and needed no clock buffer beside a slow sink. Legalization moves only these cells, and macros, ports and every other cell stay in place."
