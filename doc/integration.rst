@@ -105,8 +105,12 @@ Hand-off views
 ``build/dundalk_kpr/final.odb`` into ``build/dundalk_kpr/handoff/`` and then checks them. The other views come from
 the flow itself. The target covers the frozen database. ``make handoff-eco`` writes the same views of the ECO database, which
 carries the late kit update, into ``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's
-extraction (``final.spef`` and its corner copies), and checks them in the same way. It has not been run yet, and the
-setup slack that the update costs will be recorded with the sign-off results of the ECO.
+extraction (``final.spef`` and its corner copies), and checks them in the same way. Both databases of run r31 are
+signed off, the ECO database under the updated kit, and their views pass the check.
+
+The late kit update costs the block 0.075 ns of setup slack at the slow corner. The sign-off reads +0.248 ns on the
+frozen database and +0.173 ns on the ECO database under the updated kit. Hold slack at the fast corner goes from
++0.050 ns to +0.035 ns (``runs/r31_eco_kit_update.rst``).
 
 =============  =========================================  ==========================================================
 View           File                                       Contents

@@ -16,16 +16,16 @@ dundalk_kpr,timed_endpoints,37134
 dundalk_kpr,wire_length_um,4.92805e+06
 dundalk_kpr_eco,bench_iteration_interval_cycles,4
 dundalk_kpr_eco,bench_relocation_loop_cycles,28
-dundalk_kpr_eco,cell_area_um2,1.25455e+06
+dundalk_kpr_eco,cell_area_um2,1.1881e+06
 dundalk_kpr_eco,core_area_um2,6.04755e+06
 dundalk_kpr_eco,die_area_um2,6.15681e+06
 dundalk_kpr_eco,excepted_endpoints,284
 dundalk_kpr_eco,exceptions,14
-dundalk_kpr_eco,hold_slack_ns,0.040009
+dundalk_kpr_eco,hold_slack_ns,0.034698
 dundalk_kpr_eco,max_delays_ns,48.333
 dundalk_kpr_eco,period_ns,8.333
-dundalk_kpr_eco,power_mw,47.8705
-dundalk_kpr_eco,setup_slack_ns,0.155174
-dundalk_kpr_eco,synth_cells,42144
-dundalk_kpr_eco,timed_endpoints,37164
-dundalk_kpr_eco,wire_length_um,6.50483e+06
+dundalk_kpr_eco,power_mw,46.9409
+dundalk_kpr_eco,setup_slack_ns,0.173248
+dundalk_kpr_eco,synth_cells,42108
+dundalk_kpr_eco,timed_endpoints,37134
+dundalk_kpr_eco,wire_length_um,5.04924e+06

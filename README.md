@@ -26,6 +26,7 @@ flat level, so its timing is flat.
 | relocation loop | at most 28 cycles | 28 cycles | bench `+test=relocation` |
 | core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | met: setup slack +0.248 ns at the slow corner, +1.705 ns typical, +2.514 ns fast | r31 |
 | ECO margin | 150 ps of setup slack at the slow corner | met (+0.248 ns) | r31 |
+| late kit update | no banned cell; outline, macros and pins unchanged; the same targets under the updated kit | 0 banned cells, frozen items unchanged; setup +0.173 ns slow, hold +0.035 ns fast; the update cost 0.075 ns of setup slack | r31 ECO |
 | hold | met at the slow and fast corners | met: +0.079 ns slow, +0.080 ns typical, +0.050 ns fast | r31 |
 | clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.56 to 1.05 ns at the slow corner; `clk` skew 0.892 ns, port skew 0.311 ns, clock-pin slew 96 ps at typical | r31 |
 | SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r31 |
@@ -43,26 +44,31 @@ flat level, so its timing is flat.
 
 ## What is closed and what is open
 
-Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on
-the RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains that end on flops which
-stay known after reset, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a
-complete `make signoff` from a clean checkout in both modes at three corners. The recorded judgement of r31 (`signoff run
-signoff/dundalk_kpr.toml --record` in the same checkout) is `SIGNOFF PASS`: 28 checks passed, among them setup and
-hold at every corner in both modes with the 150 ps margin for the late kit update, electrical, clocks, equivalence
-with the synthesized netlist, rtl, crossings, structure, placement, macros, power grid, routing, antennas, power,
-static drop, DRC, LVS, corners, parasitics, constraints and goals. Lock had nothing to compare in that checkout and
-passes in this one (`signoff run --only lock`), and frozen, rebuilt, levels and faults have nothing to judge in a
-flat block without an ECO. The block is signed off at r31. The project's own
-scripts pass on r31: the scan shift simulation through all eight chains, the four-state simulation of the final
-netlist, the chain check, the floorplan check (58.77% over the L after routing), the feed points, the clock reports
-at every corner and the hand-off views (`make handoff`, `doc/integration.rst`). `signoff/pending` is empty. The RTL
-is frozen at r10, with the outline given there; the RTL change of r29 (registers that held a constant) has the rtl
-report as its reason.
+Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on the
+RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains that end on flops which stay
+known after reset, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a
+complete `make signoff` from a clean checkout in both modes at three corners. The recorded judgement of r31
+(`signoff run signoff/dundalk_kpr.toml --record` in the same checkout) is `SIGNOFF PASS`: 28 checks passed, among
+them setup and hold at every corner in both modes with the 150 ps margin for the late kit update, electrical,
+clocks, equivalence with the synthesized netlist, rtl, crossings, structure, placement, macros, power grid, routing,
+antennas, power, static drop, DRC, LVS, corners, parasitics, constraints and goals. Lock had nothing to compare in
+that checkout and passes in this one (`signoff run --only lock`), and frozen, rebuilt, levels and faults have
+nothing to judge in a flat block without an ECO. The block is signed off at r31. The project's own scripts pass on
+r31: the scan shift simulation through all eight chains, the four-state simulation of the final netlist, the chain
+check, the floorplan check (58.77% over the L after routing), the feed points, the clock reports at every corner and
+the hand-off views (`make handoff`, `doc/integration.rst`). `signoff/pending` is empty. The RTL is frozen at r10,
+with the outline given there; the RTL change of r29 (registers that held a constant) has the rtl report as its
+reason.
 
-The ECO of the late kit update on the r31 database (`make signoff-eco`, part of r31's `make signoff`) had not
-finished at this commit, so the ECO database is not yet signed off under the updated kit and its hand-off views are
-not built. The last complete ECO is r27 on the r26 database (`runs/r27_eco_on_r26.rst`): no banned cell remained,
-and it met setup with +0.155 ns and hold with +0.040 ns under the updated kit.
+The late kit update's ECO ran on the r31 database within the same `make signoff` (`runs/r31_eco_kit_update.rst`). No
+banned cell remains, and the outline, macros, ports, pins, logic, clock tree and placement of every unchanged cell
+are those of the frozen design. Under the updated kit the ECO database meets setup with +0.173 ns at the slow corner
+and hold with +0.035 ns at the fast corner, so the update costs 0.075 ns of setup slack. Its sign-off in that run
+failed only frozen, on four names in the configuration's list of exceptions that matched no change, and record, on
+r27's figures. Commit 484729b drops those four names, and the recorded judgement with that list (`signoff run
+signoff/dundalk_kpr_eco.toml --record` in the same checkout) is `SIGNOFF PASS` with 29 checks passed, frozen among
+them. The ECO database is signed off under the updated kit. The scan shift and four-state simulations of the ECO
+netlist pass, and `make handoff-eco` builds and checks its views.
 
 Open and known weaknesses:
 
