@@ -17,8 +17,9 @@ in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 Each figure names its run. The sign-off run r31 is `make signoff` from a clean checkout of commit d64712d, brought to
 commit c609c03 after its placement stopped; synthesis, scan replacement, floorplan and power grid are the same in
-both, and every later stage ran at c609c03 (`runs/r31_shared_ties.rst`). r10 holds the RTL freeze. The block is one
-flat level, so its timing is flat.
+both, and every later stage ran at c609c03 (`runs/r31_shared_ties.rst`). The flow of later commits differs from
+c609c03 only in the post-route and ECO repair rounds (b6a047e) and in the ECO's list of frozen exceptions (484729b).
+r10 holds the RTL freeze. The block is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
