@@ -339,3 +339,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.035
      - not reported
      - 0 (kit deck)
+   * - :doc:`r32_head_rebuild`
+     - bba8152
+     - ``make signoff`` up to the sign-off; netlist and DEF equal to r31's; sign-off passes
+     - 42,108
+     - 1,165,913 cell area (sign-off)
+     - +0.248
+     - 0
+     - +0.050
+     - 0
+     - 0 (kit deck)

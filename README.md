@@ -75,11 +75,12 @@ Open and known weaknesses:
 
 * In r30 the post-route repair left one flop output at 314.3 fF against its 300 fF limit, on a 1 mm net that the
   repair judged on its own estimate (`runs/r30_chain_ends.rst`). r31 has no such pin. Commit b6a047e adds a
-  buffer beside such a driver in each post-route and ECO round. It has been run only on the r30 database by a test
-  script, not in a full `make signoff`.
-* `global_route -end_incremental` writes its congestion report to the checkout's root under an unreadable name
-  when no file is given (seen in r30 and r31). Commit b6a047e names the file in every incremental global
-  route.
+  buffer beside such a driver in each post-route and ECO round. In r32, a full `make signoff` of the later flow,
+  it found no such pin, and r32's netlist and DEF equal r31's and pass the sign-off (`runs/r32_head_rebuild.rst`).
+  The ECO rounds of that commit have not run.
+* An incremental global route of the post-route rounds writes a congestion report into the checkout's root under
+  an unreadable name (r30, r31, r32). Naming the file on each call (commit b6a047e) did not stop it, and the cause
+  is not found (`runs/r32_head_rebuild.rst`). Such a file is never part of a result.
 * A shared tie stays where global placement put it, so its net averages 202 um of wire.
 * The kit's extra DRC rules are left out, as at a release of this size.
 
