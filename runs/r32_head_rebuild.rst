@@ -35,5 +35,5 @@ one buffer between ``-start_incremental`` and ``-end_incremental`` and routed ag
 first call's file name was a temporary string or a variable, so the cause is not found. Such a file is never part of
 a result.
 
-The run was stopped after its sign-off, before the hand-off views and the ECO, so the ECO rounds of commit b6a047e
-have not run.
+The run was stopped while it built the hand-off views, after its sign-off and before the ECO, so the ECO rounds of
+commit b6a047e have not run.
