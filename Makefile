@@ -21,7 +21,7 @@ check: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
 # continuous integration: sources, bench and mutants, then the flow through placement with its own checks
-ci:
+ci: workdir-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/5_place.odb
@@ -111,10 +111,24 @@ signoff: $(BUILD_DIR)/final.gds
 	for corner in slow typ fast; do \
 	    CORNER=$$corner $(OPENROAD) scripts/report_clock_corner.tcl > $(BUILD_DIR)/clocks_$$corner.log || status=1; \
 	done; \
+	$(call check_workdir,$(BUILD_DIR)/route_workdir.txt) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) handoff-eco || status=1; \
 	exit $$status
+
+# files that a flow session left in the working directory
+# the route and ECO sessions list them in a report (flow/corners.tcl); a report that is missing or not empty fails
+check_workdir = if [ ! -f $(1) ]; then echo "error: $(1) is missing"; false; \
+    elif [ -s $(1) ]; then echo "error: files left in the working directory ($(1)):"; cat $(1); false; fi
+
+.PHONY: workdir-selftest
+workdir-selftest:
+	$(call check_workdir,tests/cases/workdir/clean.txt)
+	if $(call check_workdir,tests/cases/workdir/stray.txt); then \
+	    echo "error: the check accepts a report with a stray file"; exit 1; fi
+	if $(call check_workdir,tests/cases/workdir/missing.txt); then \
+	    echo "error: the check accepts a missing report"; exit 1; fi
 
 # feed points of the chip grid, committed for the sign-off configuration
 .PHONY: feeds
@@ -226,4 +240,5 @@ signoff-eco: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(ECO_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
+	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status

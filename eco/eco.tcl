@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 # the updated platform RC, with the capacitance of each corner scaled as in the flow
 source flow/corners.tcl
+set workdir_before [kpr_workdir_files]
 set rc_script $kit/setRC.tcl
 kpr_wire_rc
 set_propagated_clock [all_clocks]
@@ -81,8 +82,8 @@ set replacements {
 }
 # every net is routed globally first, because the incremental router can only update a net of its own session, and
 # the repair rounds change nets that the swaps leave alone (GRT-0703, runs/r25)
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-    -congestion_report_file $eco/route_congestion.rpt
+kpr_congestion_report $eco/route_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
 global_route -start_incremental -allow_congestion
 set swapped [dict create]
 set unmatched {}
@@ -169,7 +170,7 @@ puts "eco changed [dict size $changed] instances and touched [dict size $touched
     $destroyed nets are routed again"
 # stale networks of the frozen extraction, as in the rounds below
 estimate_parasitics -placement
-global_route -end_incremental -allow_congestion -congestion_report_file $eco/route_congestion.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 
 # detailed route of the touched nets
@@ -181,6 +182,7 @@ write_db $eco/detailed_route.odb
 # every placed cell is locked, because the repair legalizes the whole block around its diodes; the global route's
 # few overflowing edges would otherwise stop the router (DRT-0352, runs/r20)
 set locked [lock_placed {}]
+kpr_congestion_report $eco/antenna_congestion.rpt
 set rounds 0
 while {[check_antennas -report_file $eco/antennas.rpt] && $rounds < $antenna_iterations} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
@@ -269,6 +271,7 @@ for {set round 1} {1} {incr round} {
         dict set round_connections [$net getName] [net_pins $net]
     }
 
+    kpr_congestion_report $eco/round_congestion.rpt
     global_route -start_incremental -allow_congestion
     # slow clock sinks first, since their buffers move the clock arrival that the timing repair then judges
     set clock_buffers_added 0
@@ -310,7 +313,7 @@ for {set round 1} {1} {incr round} {
     # the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
     # segmentation fault. A placement estimate of every net replaces them first.
     estimate_parasitics -placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $eco/round_congestion.rpt
+    global_route -end_incremental -allow_congestion
 
     # wires of the nets whose pins changed or moved
     set round_touched 0
@@ -338,6 +341,7 @@ for {set round 1} {1} {incr round} {
     set_thread_count $route_threads
     detailed_route -output_drc $eco/round_drc.rpt -verbose 1
     set locked [lock_placed {}]
+    kpr_congestion_report $eco/round_antenna_congestion.rpt
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < $antenna_iterations} {
         repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
@@ -358,4 +362,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $eco/eco_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco/eco_timing.txt
 
+kpr_workdir_report $workdir_before $eco/eco_workdir.txt
 source eco/check_banned.tcl

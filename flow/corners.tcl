@@ -68,10 +68,45 @@ proc kpr_extract {build name} {
     }
 }
 
+# congestion report of the global router
+# the router keeps the report's file name as a pointer into the Tcl string that it was given, not as a copy, and
+# every later route of the session writes its report there: the incremental updates under the repairs and the
+# reroutes of antenna repair. A name given on the global_route command line is freed when the command returns, so
+# r30 to r32 left reports under names of reused memory in the working directory. A name held in a global array
+# lives as long as the session; the last one named takes the reports of every later route.
+proc kpr_congestion_report {path} {
+    if {![info exists ::kpr_congestion_files($path)]} {
+        set ::kpr_congestion_files($path) $path
+    }
+    grt::set_congestion_report_file $::kpr_congestion_files($path)
+}
+
+# files that a session leaves in its working directory
+# every result goes under the build folder; the names of files that appeared in the working directory during a
+# session are written to a report, one a line, and the sign-off targets fail on a report that is missing or not empty
+proc kpr_workdir_files {} {
+    return [lsort [glob -nocomplain -directory [pwd] -tails * .*]]
+}
+proc kpr_workdir_report {before path} {
+    set stray {}
+    foreach name [kpr_workdir_files] {
+        if {$name ni $before} {
+            lappend stray $name
+        }
+    }
+    set stream [open $path w]
+    foreach name $stray {
+        puts $stream $name
+    }
+    close $stream
+    puts "files left in the working directory: [llength $stray]"
+}
+
 # antenna repair on the routed wires
 # each round inserts diodes where the routed wires break the ratio, then routes the changed nets again; the
 # global route's few overflowing edges would otherwise stop the router (DRT-0352)
 proc kpr_antenna_rounds {build name} {
+    kpr_congestion_report $build/${name}_antenna_congestion.rpt
     for {set round 0} {$round < $::antenna_iterations} {incr round} {
         if {![check_antennas]} break
         repair_antennas $::antenna_cell -ratio_margin $::antenna_margin -allow_congestion

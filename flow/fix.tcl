@@ -86,6 +86,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # new and changed nets are estimated from incremental global-route guides; electrical repair first, then setup
     # and hold with the flow's margins
     set_thread_count $threads
+    kpr_congestion_report $build/fix_congestion.rpt
     global_route -start_incremental -allow_congestion
     set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_ $macro_pin_margin]
     puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
@@ -109,7 +110,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
     if {!$changed} {
         estimate_parasitics -placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $build/fix_congestion.rpt
+        global_route -end_incremental -allow_congestion
         puts "post-route repair round $round changed nothing, misses left: [join $misses {, }]"
         break
     }
@@ -127,7 +128,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     # and the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a
     # segmentation fault. A placement estimate of every net replaces them first.
     estimate_parasitics -placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/fix_congestion.rpt
+    global_route -end_incremental -allow_congestion
 
     # a net whose pins changed or moved loses its wires and is routed again
     set dirty 0

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/corners.tcl
+set workdir_before [kpr_workdir_files]
 source scripts/report_clocks.tcl
 source scripts/report_slack.tcl
 set build $::env(BUILD_DIR)
@@ -62,25 +63,27 @@ foreach {layer adjustment} $route_layer_adjustments {
 pin_access
 # a few overflowing edges over the macros are left to the detailed router, which has finer resources than the
 # global grid; the overflow is still reported and kept in the run record
-global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations $route_congestion_iterations \
-    -allow_congestion -verbose
+kpr_congestion_report $build/route_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
 write_db $build/8_global_route.odb
 estimate_parasitics -global_routing
 report_slack $build/slack_global_route.txt
 
 # repair on global-route parasitics
 # a repair after detailed routing needs the whole block routed again (runs/r11), so it is done here
+kpr_congestion_report $build/repair_congestion.rpt
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/repair_congestion.rpt
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_slack $build/slack_global_route_repair.txt
 
 # antenna repair
+kpr_congestion_report $build/antenna_congestion.rpt
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement
 
@@ -97,3 +100,5 @@ kpr_routed_reports $build 8_first_route
 
 # post-route repair in the same session, whose detailed router then routes only the changed nets
 source flow/fix.tcl
+
+kpr_workdir_report $workdir_before $build/route_workdir.txt
