@@ -349,3 +349,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.050
      - 0
      - 0 (kit deck)
+   * - :doc:`r32_head_rebuild` (ECO)
+     - a5e64b2
+     - ECO of the late kit update on r32; sign-off passes under the updated kit
+     - 42,108
+     - 1,188,104 cell area (sign-off)
+     - +0.173
+     - 0
+     - +0.035
+     - not reported
+     - 0 (kit deck)

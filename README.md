@@ -75,12 +75,15 @@ Open and known weaknesses:
 
 * In r30 the post-route repair left one flop output at 314.3 fF against its 300 fF limit, on a 1 mm net that the
   repair judged on its own estimate (`runs/r30_chain_ends.rst`). r31 has no such pin. Commit b6a047e adds a
-  buffer beside such a driver in each post-route and ECO round. In r32, a full `make signoff` of the later flow,
-  it found no such pin, and r32's netlist and DEF equal r31's and pass the sign-off (`runs/r32_head_rebuild.rst`).
-  The ECO rounds of that commit have not run.
-* An incremental global route of the post-route rounds writes a congestion report into the checkout's root under
-  an unreadable name (r30, r31, r32). Naming the file on each call (commit b6a047e) did not stop it, and the cause
-  is not found (`runs/r32_head_rebuild.rst`). Such a file is never part of a result.
+  buffer beside such a driver in each post-route and ECO round. In r32, a full `make signoff` of the later flow
+  with its ECO, it found no such pin; r32's netlist and DEF equal r31's, its ECO differs from r31's only in the
+  names of two buffers and one wire, and both pass the sign-off (`runs/r32_head_rebuild.rst`). The step has not
+  yet had a pin to repair.
+* The global router keeps its congestion report's file name as a pointer to the Tcl string that it was given, so
+  the incremental routes under repair and antenna repair wrote reports into the working directory under names of
+  reused memory (r30 to r32; cause in `runs/r32_head_rebuild.rst`). Commit 88f96a9 holds each name for the whole
+  session, and `make signoff` now fails if a route or ECO session leaves a file in the working directory. No full
+  run of that commit has finished yet.
 * A shared tie stays where global placement put it, so its net averages 202 um of wire.
 * The kit's extra DRC rules are left out, as at a release of this size.
 
