@@ -130,6 +130,21 @@ workdir-selftest:
 	if $(call check_workdir,tests/cases/workdir/missing.txt); then \
 	    echo "error: the check accepts a missing report"; exit 1; fi
 
+# the kit's extra DRC rules and its density rules on the routed block
+# the sign-off configuration leaves both out: the extra rules take about half an hour at this size, and the block
+# carries no metal or Activ fill, which the chip's fill provides. A run-time copy of the configuration sets both.
+.PHONY: drc-extra
+DRC_EXTRA_DIR := build/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/$(DESIGN).common.toml \
+	    > $(DRC_EXTRA_DIR)/common.toml
+	grep -qx 'density = true' $(DRC_EXTRA_DIR)/common.toml
+	sed -e 's|"signoff/$(DESIGN).common.toml"|"$(DRC_EXTRA_DIR)/common.toml"|' signoff/$(DESIGN).toml \
+	    > $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	grep -qF '"$(DRC_EXTRA_DIR)/common.toml"' $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc --out build/signoff/drc_extra
+
 # feed points of the chip grid, committed for the sign-off configuration
 .PHONY: feeds
 feeds: $(BUILD_DIR)/4_pdn.odb

@@ -98,6 +98,19 @@ pads to those feed points is outside the block's 3% and belongs to the chip's sh
 at the same or a finer pitch keeps the block within its share, and a coarser one needs the block analyzed again.
 
 
+Fill and density
+================
+
+The block's GDS holds filler cells in every free site and no metal or Activ fill. The kit's density rules, run on
+r31's GDS by ``make drc-extra``, fail on every layer: over the bounding box, Activ covers 24.96% (35% at least),
+Metal1 20.57%, Metal2 13.83%, Metal3 15.90%, Metal4 14.77% and Metal5 4.33% (35% each), TopMetal1 12.63% and TopMetal2
+0% (25% each), and the 800 um windows fail too (``runs/r31_extra_decks.rst``). The chip's fill covers the block's area
+on every layer, the notch included. The block was extracted and signed off without fill: its setup slack at the slow
+corner, +0.248 ns on the frozen database and +0.173 ns on the ECO database, leaves out the fill's coupling
+capacitance, so the filled block is extracted and timed again at the chip. The kit's extra DRC rules, which the
+sign-off configuration leaves out at this size, pass on the same GDS.
+
+
 Hand-off views
 ==============
 

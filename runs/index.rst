@@ -359,3 +359,23 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.035
      - not reported
      - 0 (kit deck)
+   * - :doc:`r31_extra_decks`
+     - c609c03 (GDS of r31), ``make drc-extra``
+     - the kit's extra DRC rules and density rules on r31's GDS; extra rules pass, density fails (no fill)
+     - 42,108
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 (extra rules); 14 density rules
+   * - :doc:`r33_clean_rebuild`
+     - 88f96a9
+     - ``make signoff`` with the ECO; netlists and DEFs equal to r31's and r32's ECO; both sign-offs pass
+     - 42,108
+     - 1,165,913 cell area (sign-off)
+     - +0.248
+     - 0
+     - +0.050
+     - 0
+     - 0 (kit deck)

@@ -87,7 +87,8 @@ reason = "tester controls, held at 0 in functional operation and at 1 in scan sh
 mode = "func"
 workload = "test=workload"
 
-# the kit's extra DRC rules take over an hour on this die, and a release of a block this size leaves them out too
+# the kit's extra DRC rules take about half an hour on this die, and a release of a block this size leaves them out
+# too; they pass on r31's GDS, where the density rules fail for want of fill (make drc-extra, runs/r31_extra_decks.rst)
 [decks]
 extra_rules = false
 

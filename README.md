@@ -17,8 +17,10 @@ in the west arm, logic in the corner quadrant, the notch to the north-east.
 
 Each figure names its run. The sign-off run r31 is `make signoff` from a clean checkout of commit d64712d, brought to
 commit c609c03 after its placement stopped; synthesis, scan replacement, floorplan and power grid are the same in
-both, and every later stage ran at c609c03 (`runs/r31_shared_ties.rst`). The flow of later commits differs from
-c609c03 only in the post-route and ECO repair rounds (b6a047e) and in the ECO's list of frozen exceptions (484729b).
+both, and every later stage ran at c609c03 (`runs/r31_shared_ties.rst`). r33 is `make signoff` from a clean checkout
+of commit 88f96a9, from synthesis to the ECO's hand-off views: its netlist and DEF equal r31's, its ECO's equal those
+of r32's ECO, and both sign-offs pass (`runs/r33_clean_rebuild.rst`), so r31's figures hold for the flow of 88f96a9.
+Later commits change only documents, records, the `make drc-extra` target and a comment of the sign-off configuration.
 r10 holds the RTL freeze. The block is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
@@ -37,6 +39,8 @@ r10 holds the RTL freeze. The block is one flat level, so its timing is flat.
 | utilization after routing | at most 60% over the L (the flow's ceiling) | 58.77% | r31 |
 | pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r31 |
 | routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, no global-route overflow, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r31 |
+| kit's extra DRC rules | not required at this size | pass, 862 rules with the main deck, 0 markers | r31 extra decks |
+| density | not required for a block | fails without fill: Metal1 to Metal5 4.3% to 20.6% against 35%, Activ 25.0% | r31 extra decks |
 | static IR drop | 3% per rail | 0.97 mV (0.081%) from feed points every 200 um | r31 |
 | power | | 45.8 mW on the sustained workload | r31 |
 | scan | eight chains, every flop | 8,503 flops; shift simulation, chain check and four-state simulation pass | r31 |
@@ -47,19 +51,18 @@ r10 holds the RTL freeze. The block is one flat level, so its timing is flat.
 
 Closed: the specification, reference model, RTL of every unit and the self-checking testbench (all runs pass on the
 RTL and on both netlists), coverage and mutants in CI, scan stitching of eight chains that end on flops which stay
-known after reset, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a
-complete `make signoff` from a clean checkout in both modes at three corners. The recorded judgement of r31
-(`signoff run signoff/dundalk_kpr.toml --record` in the same checkout) is `SIGNOFF PASS`: 28 checks passed, among
-them setup and hold at every corner in both modes with the 150 ps margin for the late kit update, electrical,
-clocks, equivalence with the synthesized netlist, rtl, crossings, structure, placement, macros, power grid, routing,
-antennas, power, static drop, DRC, LVS, corners, parasitics, constraints and goals. Lock had nothing to compare in
-that checkout and passes in this one (`signoff run --only lock`), and frozen, rebuilt, levels and faults have
-nothing to judge in a flat block without an ECO. The block is signed off at r31. The project's own scripts pass on
-r31: the scan shift simulation through all eight chains, the four-state simulation of the final netlist, the chain
-check, the floorplan check (58.77% over the L after routing), the feed points, the clock reports at every corner and
-the hand-off views (`make handoff`, `doc/integration.rst`). `signoff/pending` is empty. The RTL is frozen at r10,
-with the outline given there; the RTL change of r29 (registers that held a constant) has the rtl report as its
-reason.
+known after reset, the clock trees with the early SRAM branch, routing on Metal2 to TopMetal1, the GDS, and a complete
+`make signoff` from a clean checkout in both modes at three corners. The recorded judgement of r31 (`signoff run
+signoff/dundalk_kpr.toml --record` in the same checkout) is `SIGNOFF PASS`: 28 checks passed, among them setup and
+hold at every corner in both modes with the 150 ps margin for the late kit update, electrical, clocks, equivalence
+with the synthesized netlist, rtl, crossings, structure, placement, macros, power grid, routing, antennas, power,
+static drop, DRC, LVS, corners, parasitics, constraints and goals. Lock had nothing to compare in that checkout and
+passes in this one (`signoff run --only lock`), and frozen, rebuilt, levels and faults have nothing to judge in a flat
+block without an ECO. The block is signed off at r31. The project's own scripts pass on r31: the scan shift simulation
+through all eight chains, the four-state simulation of the final netlist, the chain check, the floorplan check (58.77%
+over the L after routing), the feed points, the clock reports at every corner and the hand-off views (`make handoff`,
+`doc/integration.rst`), and they pass again on r33. `signoff/pending` is empty. The RTL is frozen at r10, with the
+outline given there; the RTL change of r29 (registers that held a constant) has the rtl report as its reason.
 
 The late kit update's ECO ran on the r31 database within the same `make signoff` (`runs/r31_eco_kit_update.rst`). No
 banned cell remains, and the outline, macros, ports, pins, logic, clock tree and placement of every unchanged cell
@@ -82,10 +85,13 @@ Open and known weaknesses:
 * The global router keeps its congestion report's file name as a pointer to the Tcl string that it was given, so
   the incremental routes under repair and antenna repair wrote reports into the working directory under names of
   reused memory (r30 to r32; cause in `runs/r32_head_rebuild.rst`). Commit 88f96a9 holds each name for the whole
-  session, and `make signoff` now fails if a route or ECO session leaves a file in the working directory. No full
-  run of that commit has finished yet.
+  session, and `make signoff` fails if a route or ECO session leaves a file in the working directory; in r33 neither
+  left one. The workaround stands in the flow, not in the router.
 * A shared tie stays where global placement put it, so its net averages 202 um of wire.
-* The kit's extra DRC rules are left out, as at a release of this size.
+* The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`,
+  `runs/r31_extra_decks.rst`); the chip's fill covers the block, and the sign-off's extraction includes no fill
+  (`doc/integration.rst`). The kit's extra DRC rules, which the sign-off configuration leaves out at this size,
+  pass on r31's GDS. Neither was run on the ECO's GDS.
 
 The late kit update ran earlier on the r17, r19 and r26 databases (runs r20 to r27). Those records keep their
 figures, from earlier RTL and flow commits.
@@ -118,7 +124,8 @@ project's sign-off.
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/dundalk_kpr/` |
 | `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair, then up to four rounds of repair on the routed block's extraction, each routing the changed nets in the same session and extracting again |
 | `make final` | fill, the final database, netlist and GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner), the hand-off views, and the ECO with its sign-off, scan shift and four-state runs and its hand-off views |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner, no file left in the working directory by the route session), the hand-off views, and the ECO with its sign-off, scan shift and four-state runs and its hand-off views |
+| `make drc-extra` | the kit's extra DRC rules and its density rules on the routed block (`signoff run --only drc` with a run-time copy of the configuration); density fails without fill |
 | `make check` | the floorplan and scan check on the placed database |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make scan-sim` | scan shift simulation through all eight chains of the final netlist |
