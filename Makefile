@@ -134,16 +134,18 @@ workdir-selftest:
 # the sign-off configuration leaves both out: the extra rules take about half an hour at this size, and the block
 # carries no metal or Activ fill, which the chip's fill provides. A run-time copy of the configuration sets both.
 .PHONY: drc-extra
-DRC_EXTRA_DIR := build/drc_extra
+# DRC_EXTRA_CONFIG=$(DESIGN)_eco runs them on the ECO database
+DRC_EXTRA_CONFIG ?= $(DESIGN)
+DRC_EXTRA_DIR := build/drc_extra/$(DRC_EXTRA_CONFIG)
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
 	sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/$(DESIGN).common.toml \
 	    > $(DRC_EXTRA_DIR)/common.toml
 	grep -qx 'density = true' $(DRC_EXTRA_DIR)/common.toml
-	sed -e 's|"signoff/$(DESIGN).common.toml"|"$(DRC_EXTRA_DIR)/common.toml"|' signoff/$(DESIGN).toml \
-	    > $(DRC_EXTRA_DIR)/$(DESIGN).toml
-	grep -qF '"$(DRC_EXTRA_DIR)/common.toml"' $(DRC_EXTRA_DIR)/$(DESIGN).toml
-	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc --out build/signoff/drc_extra
+	sed -e 's|"signoff/$(DESIGN).common.toml"|"$(DRC_EXTRA_DIR)/common.toml"|' signoff/$(DRC_EXTRA_CONFIG).toml \
+	    > $(DRC_EXTRA_DIR)/$(DRC_EXTRA_CONFIG).toml
+	grep -qF '"$(DRC_EXTRA_DIR)/common.toml"' $(DRC_EXTRA_DIR)/$(DRC_EXTRA_CONFIG).toml
+	signoff run $(DRC_EXTRA_DIR)/$(DRC_EXTRA_CONFIG).toml --only drc --out build/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
 
 # feed points of the chip grid, committed for the sign-off configuration
 .PHONY: feeds

@@ -108,7 +108,7 @@ Metal1 20.57%, Metal2 13.83%, Metal3 15.90%, Metal4 14.77% and Metal5 4.33% (35%
 on every layer, the notch included. The block was extracted and signed off without fill: its setup slack at the slow
 corner, +0.248 ns on the frozen database and +0.173 ns on the ECO database, leaves out the fill's coupling
 capacitance, so the filled block is extracted and timed again at the chip. The kit's extra DRC rules, which the
-sign-off configuration leaves out at this size, pass on the same GDS.
+sign-off configuration leaves out at this size, pass on the same GDS and on the ECO's.
 
 
 Hand-off views

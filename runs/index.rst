@@ -379,3 +379,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - +0.050
      - 0
      - 0 (kit deck)
+   * - :doc:`r31_extra_decks` (ECO)
+     - 88f96a9 (GDS of r33's ECO), ``make drc-extra DRC_EXTRA_CONFIG=dundalk_kpr_eco``
+     - the kit's extra DRC rules and density rules on the ECO's GDS; extra rules pass, density fails (no fill)
+     - 42,108
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 (extra rules); 14 density rules

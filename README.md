@@ -39,8 +39,8 @@ r10 holds the RTL freeze. The block is one flat level, so its timing is flat.
 | utilization after routing | at most 60% over the L (the flow's ceiling) | 58.77% | r31 |
 | pins | tile, candidate west; keypoint on the notch edges; AHB south | pin checks of the floorplan script pass | r31 |
 | routing | Metal1 to TopMetal1 | Metal2 to TopMetal1, no global-route overflow, 0 router violations, no antenna violation, 0 DRC markers, LVS clean | r31 |
-| kit's extra DRC rules | not required at this size | pass, 862 rules with the main deck, 0 markers | r31 extra decks |
-| density | not required for a block | fails without fill: Metal1 to Metal5 4.3% to 20.6% against 35%, Activ 25.0% | r31 extra decks |
+| kit's extra DRC rules | not required at this size | pass, 862 rules with the main deck, 0 markers, on the frozen and the ECO GDS | r31, r33 ECO (extra decks) |
+| density | not required for a block | fails without fill: Metal1 to Metal5 4.3% to 20.6% against 35%, Activ 25.0% | r31 (extra decks) |
 | static IR drop | 3% per rail | 0.97 mV (0.081%) from feed points every 200 um | r31 |
 | power | | 45.8 mW on the sustained workload | r31 |
 | scan | eight chains, every flop | 8,503 flops; shift simulation, chain check and four-state simulation pass | r31 |
@@ -91,7 +91,7 @@ Open and known weaknesses:
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`,
   `runs/r31_extra_decks.rst`); the chip's fill covers the block, and the sign-off's extraction includes no fill
   (`doc/integration.rst`). The kit's extra DRC rules, which the sign-off configuration leaves out at this size,
-  pass on r31's GDS. Neither was run on the ECO's GDS.
+  pass on r31's GDS and on the ECO's GDS of r33.
 
 The late kit update ran earlier on the r17, r19 and r26 databases (runs r20 to r27). Those records keep their
 figures, from earlier RTL and flow commits.
@@ -125,7 +125,7 @@ project's sign-off.
 | `make route` | scan stitching, clock trees, global route with timing repair, detailed route and antenna repair, then up to four rounds of repair on the routed block's extraction, each routing the changed nets in the same session and extracting again |
 | `make final` | fill, the final database, netlist and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/dundalk_kpr.toml` and the project's own scripts (scan shift, four-state, floorplan, chains, feed points, clocks at every corner, no file left in the working directory by the route session), the hand-off views, and the ECO with its sign-off, scan shift and four-state runs and its hand-off views |
-| `make drc-extra` | the kit's extra DRC rules and its density rules on the routed block (`signoff run --only drc` with a run-time copy of the configuration); density fails without fill |
+| `make drc-extra` | the kit's extra DRC rules and its density rules on the routed block (`signoff run --only drc` with a run-time copy of the configuration; `DRC_EXTRA_CONFIG=dundalk_kpr_eco` for the ECO database); density fails without fill |
 | `make check` | the floorplan and scan check on the placed database |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make scan-sim` | scan shift simulation through all eight chains of the final netlist |
