@@ -31,8 +31,8 @@ ci: workdir-selftest
 # a fresh checkout gives every file a new time, so each stage is keyed to the content of its inputs and the tools
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); yosys -V; openroad -version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); yosys -V; openroad -version; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(BUILD_DIR)/1_synth.inputs: $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/netlist.tcl
 $(BUILD_DIR)/2_scan.inputs: $(BUILD_DIR)/1_synth.odb flow/config.tcl flow/scan.py
@@ -95,12 +95,16 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 
 # sign-off
 # the command judges the routed block; the project's own scripts cover scan, four-state reset, floorplan and clocks;
-# the hand-off views and the late kit update's ECO with its own sign-off follow
+# the hand-off package and the late kit update's ECO with its own sign-off and package follow
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/logs
 
+# the ECO runs beside the frozen block's checks, and the ECO's sign-off beside its package, to shorten the run
 signoff: $(BUILD_DIR)/final.gds
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(BUILD_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(BUILD_DIR)/final.v || status=1; \
@@ -113,8 +117,14 @@ signoff: $(BUILD_DIR)/final.gds
 	done; \
 	$(call check_workdir,$(BUILD_DIR)/route_workdir.txt) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) overview || status=1; \
+	if ! wait $$eco; then echo "error: make eco failed ($(SIGNOFF_LOGS)/eco.log)"; tail -n 30 $(SIGNOFF_LOGS)/eco.log; status=1; fi; \
+	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) clock-tree-eco || status=1; \
+	wait $$eco_signoff || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_eco.log; \
 	exit $$status
 
 # files that a flow session left in the working directory
@@ -162,6 +172,11 @@ xcheck: $(BUILD_DIR)/1_synth.odb
 	python3 scripts/xcheck.py $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds ;
+
+# small picture of the routed block for the README
+.PHONY: overview
+overview: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) flow/overview.py $(BUILD_DIR)/final.def $(BUILD_DIR)/overview.png
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
@@ -220,8 +235,8 @@ eco: $(ECO_DIR)/final.gds
 $(KIT_UPDATE_DIR)/kit.inputs: eco/kit_update.py FORCE
 	@mkdir -p $(KIT_UPDATE_DIR)
 	@P=$$FLOW_HOME/platforms/ihp-sg13g2; sha256sum eco/kit_update.py $$P/lib/sg13g2_stdcell_*.lib $$P/lef/sg13g2_tech.lef \
-	    $$P/IHP_rcx_patterns.rules $$P/setRC.tcl $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	    $$P/IHP_rcx_patterns.rules $$P/setRC.tcl $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(KIT_UPDATE_DIR)/banned.txt: $(KIT_UPDATE_DIR)/kit.inputs
 	$(PYTHON_EXE) eco/kit_update.py $(KIT_UPDATE_DIR)
@@ -230,8 +245,8 @@ $(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/e
     flow/config.tcl flow/corners.tcl flow/clock_sinks.tcl flow/macro_pins.tcl flow/stream.py flow/picture.py \
     constraints/flow.sdc constraints/func.sdc FORCE
 	@mkdir -p $(ECO_DIR)
-	@{ sha256sum $(filter-out FORCE,$^) $(BUILD_DIR)/final.odb; openroad -version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^) $(BUILD_DIR)/final.odb; openroad -version; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/eco.inputs
 	$(OPENROAD) eco/eco.tcl | tee $(ECO_DIR)/eco.log

@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow on the full block. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and 250 ps setup uncertainty. Placement timing uses ideal clocks and placement parasitics, so hold is shown before
-any hold repair. Cell counts leave out ties and the buffers that synthesis leaves on long nets.
+any hold repair. Cell counts leave out ties and the buffers that synthesis leaves on long nets. The account of the
+sign-off runs up to r33 is in :doc:`history`.
 
 .. list-table::
    :header-rows: 1
