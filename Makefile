@@ -166,20 +166,32 @@ $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds ;
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# hand-off views
-# one OpenROAD session a view, because with two corners loaded the fast model takes the slow corner's delays
-.PHONY: handoff handoff-selftest
+# hand-off package
+# one OpenROAD session a view, because with two corners loaded the fast model takes the slow corner's delays.
+# handoff-sdc and output-spread write the SDC files and the output hold figures into the package folder themselves.
+.PHONY: handoff handoff-package handoff-selftest package-selftest
+RUN ?=
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_COPIES := $(foreach file,.gds .v _slow.spef _typ.spef _fast.spef,$(HANDOFF_DIR)/$(DESIGN)$(file))
+HANDOFF_SOURCES := $(DESIGN).gds=$(BUILD_DIR)/final.gds $(DESIGN).v=$(BUILD_DIR)/final.v \
+    $(DESIGN)_slow.spef=$(BUILD_DIR)/8_route.slow.spef $(DESIGN)_typ.spef=$(BUILD_DIR)/8_route.spef \
+    $(DESIGN)_fast.spef=$(BUILD_DIR)/8_route.fast.spef
 HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff.py
+PACKAGE_CHECK := $(PYTHON_EXE) scripts/check_package.py
+MANIFEST := $(PYTHON_EXE) scripts/write_manifest.py
+STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_CASE_FILES := --netlist $(HANDOFF_CASES)/$(DESIGN).v --def $(HANDOFF_CASES)/$(DESIGN).def \
     --slow $(HANDOFF_CASES)/$(DESIGN)_slow.lib --typ $(HANDOFF_CASES)/$(DESIGN)_typ.lib
 
-handoff: handoff-selftest $(HANDOFF_VIEWS) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def
-	$(HANDOFF_CHECK) --netlist $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-	    --slow $(HANDOFF_DIR)/$(DESIGN)_slow.lib --typ $(HANDOFF_DIR)/$(DESIGN)_typ.lib \
-	    --fast $(HANDOFF_DIR)/$(DESIGN)_fast.lib | tee $(HANDOFF_DIR)/check.log
+handoff: handoff-selftest package-selftest handoff-package $(BUILD_DIR)/final.def
+	$(PACKAGE_CHECK) $(HANDOFF_DIR) --def $(BUILD_DIR)/final.def --liberty $(STDCELL_LIB) \
+	    $(addprefix --source ,$(HANDOFF_SOURCES)) | tee $(HANDOFF_LOGS)/package_check.log
+
+handoff-package: $(HANDOFF_VIEWS) handoff-sdc output-spread $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	$(MANIFEST) $(HANDOFF_DIR) --run "$(RUN)" --database $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.gds ;
 
@@ -187,25 +199,69 @@ $(BUILD_DIR)/handoff.inputs: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb flow/
     constraints/func.sdc
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/handoff.inputs
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(OPENROAD) flow/handoff.tcl | tee $(HANDOFF_DIR)/lef.log
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LOG_DIR=$(HANDOFF_LOGS) HANDOFF_VIEW=lef $(OPENROAD) flow/handoff.tcl \
+	    | tee $(HANDOFF_LOGS)/lef.log
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/handoff.inputs
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl | tee $(HANDOFF_DIR)/$*.log
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LOG_DIR=$(HANDOFF_LOGS) HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl \
+	    | tee $(HANDOFF_LOGS)/$*.log
 
-# the check must pass on the small views and reject a LEF without a pin and a fast model with slow delays
+# copies of the database's own files
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
+$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(BUILD_DIR)/8_route.slow.spef
+$(HANDOFF_DIR)/$(DESIGN)_typ.spef: $(BUILD_DIR)/8_route.spef
+$(HANDOFF_DIR)/$(DESIGN)_fast.spef: $(BUILD_DIR)/8_route.fast.spef
+$(HANDOFF_COPIES): | $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt $(STDCELL_LIB) \
+    scripts/scan_chains.py scripts/liberty_cells.py
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(OPENROAD_PYTHON) scripts/scan_chains.py $< $(BUILD_DIR)/chains.txt $@ --liberty $(STDCELL_LIB) \
+	    | tee $(HANDOFF_LOGS)/scan_chains.log
+
+# the view check must pass on the small views and reject a LEF without a pin and a fast model with slow delays
 handoff-selftest:
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_CHECK) $(HANDOFF_CASE_FILES) --lef $(HANDOFF_CASES)/$(DESIGN).lef --fast $(HANDOFF_CASES)/$(DESIGN)_fast.lib
 	if $(HANDOFF_CHECK) $(HANDOFF_CASE_FILES) --lef $(HANDOFF_CASES)/missing_pin.lef \
-	    --fast $(HANDOFF_CASES)/$(DESIGN)_fast.lib > $(HANDOFF_DIR)/selftest_missing_pin.log; then \
+	    --fast $(HANDOFF_CASES)/$(DESIGN)_fast.lib > $(HANDOFF_LOGS)/selftest_missing_pin.log; then \
 	    echo "error: the check accepts a LEF without the pin of kp_data[1]"; exit 1; fi
-	grep -F "port kp_data[1] has no pin" $(HANDOFF_DIR)/selftest_missing_pin.log
+	grep -F "port kp_data[1] has no pin" $(HANDOFF_LOGS)/selftest_missing_pin.log
 	if $(HANDOFF_CHECK) $(HANDOFF_CASE_FILES) --lef $(HANDOFF_CASES)/$(DESIGN).lef \
-	    --fast $(HANDOFF_CASES)/fast_with_slow_delays.lib > $(HANDOFF_DIR)/selftest_fast_with_slow_delays.log; then \
+	    --fast $(HANDOFF_CASES)/fast_with_slow_delays.lib > $(HANDOFF_LOGS)/selftest_fast_with_slow_delays.log; then \
 	    echo "error: the check accepts a fast model with the slow corner's delays"; exit 1; fi
-	grep -F "not fast < typ < slow" $(HANDOFF_DIR)/selftest_fast_with_slow_delays.log
+	grep -F "not fast < typ < slow" $(HANDOFF_LOGS)/selftest_fast_with_slow_delays.log
+
+# the package check must pass on a small package and reject it with one wrong sha256 in its manifest or with a file
+# missing, each for that reason alone
+PACKAGE_CASES := tests/cases/package
+PACKAGE_SELFTEST := $(HANDOFF_LOGS)/package_selftest
+PACKAGE_CASE_OPTIONS := --def $(HANDOFF_CASES)/$(DESIGN).def --liberty $(STDCELL_LIB) $(foreach file,.gds .v \
+    _slow.spef _typ.spef _fast.spef,--source $(DESIGN)$(file)=$(PACKAGE_CASES)/good/$(DESIGN)$(file))
+
+package-selftest:
+	rm -rf $(PACKAGE_SELFTEST)
+	mkdir -p $(PACKAGE_SELFTEST)
+	$(PACKAGE_CHECK) $(PACKAGE_CASES)/good $(PACKAGE_CASE_OPTIONS) | tee $(PACKAGE_SELFTEST)/good.log
+	cp -r $(PACKAGE_CASES)/good $(PACKAGE_SELFTEST)/wrong_sha256
+	cp $(PACKAGE_CASES)/wrong_sha256.txt $(PACKAGE_SELFTEST)/wrong_sha256/MANIFEST.txt
+	if $(PACKAGE_CHECK) $(PACKAGE_SELFTEST)/wrong_sha256 $(PACKAGE_CASE_OPTIONS) \
+	    > $(PACKAGE_SELFTEST)/wrong_sha256.log; then \
+	    echo "error: the check accepts a manifest with a wrong sha256"; exit 1; fi
+	grep -Fx "error: $(DESIGN)_typ.lib: sha256 differs from MANIFEST.txt" $(PACKAGE_SELFTEST)/wrong_sha256.log
+	test "$$(grep -c '^error:' $(PACKAGE_SELFTEST)/wrong_sha256.log)" = 1
+	cp -r $(PACKAGE_CASES)/good $(PACKAGE_SELFTEST)/missing_file
+	rm $(PACKAGE_SELFTEST)/missing_file/$(DESIGN)_fast.spef
+	if $(PACKAGE_CHECK) $(PACKAGE_SELFTEST)/missing_file $(PACKAGE_CASE_OPTIONS) \
+	    > $(PACKAGE_SELFTEST)/missing_file.log; then \
+	    echo "error: the check accepts a package without $(DESIGN)_fast.spef"; exit 1; fi
+	grep -Fx "error: $(DESIGN)_fast.spef is missing" $(PACKAGE_SELFTEST)/missing_file.log
+	test "$$(grep -c '^error:' $(PACKAGE_SELFTEST)/missing_file.log)" = 1
 
 # late kit update and its ECO
 # the update is written into a run-time copy of the kit; the ECO takes the signed-off database onto it
@@ -238,19 +294,48 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/eco.inputs
 	BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/stream.py $(ECO_DIR)/final.def $@
 	$(PYTHON_EXE) flow/picture.py $(ECO_DIR)/final.def $(ECO_DIR)/final.png
 
-# hand-off views of the ECO database, timed with the updated kit
-.PHONY: handoff-eco
+# hand-off package of the ECO database, timed with the updated kit
+.PHONY: handoff-eco handoff-package-eco handoff-views-eco
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_LOGS := $(ECO_DIR)/handoff_logs
+ECO_HANDOFF_COPIES := $(foreach file,.gds .v _slow.spef _typ.spef _fast.spef,$(ECO_HANDOFF_DIR)/$(DESIGN)$(file))
+ECO_HANDOFF_SOURCES := $(DESIGN).gds=$(ECO_DIR)/final.gds $(DESIGN).v=$(ECO_DIR)/final.v \
+    $(DESIGN)_slow.spef=$(ECO_DIR)/final.slow.spef $(DESIGN)_typ.spef=$(ECO_DIR)/final.spef \
+    $(DESIGN)_fast.spef=$(ECO_DIR)/final.fast.spef
+ECO_STDCELL_LIB := $(KIT_UPDATE_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
-handoff-eco: handoff-selftest $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_HANDOFF_DIR)
+handoff-eco: handoff-selftest package-selftest handoff-package-eco
+	$(PACKAGE_CHECK) $(ECO_HANDOFF_DIR) --def $(ECO_DIR)/final.def --liberty $(ECO_STDCELL_LIB) \
+	    $(addprefix --source ,$(ECO_HANDOFF_SOURCES)) | tee $(ECO_HANDOFF_LOGS)/package_check.log
+
+handoff-package-eco: handoff-views-eco handoff-sdc-eco output-spread-eco $(ECO_HANDOFF_COPIES) \
+    $(ECO_HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	$(MANIFEST) $(ECO_HANDOFF_DIR) --run "$(RUN)" --database $(ECO_DIR)/final.odb
+
+handoff-views-eco: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_LOGS)
 	for view in lef slow typ fast; do \
-	    BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=$$view HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) \
-	        HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl > $(ECO_HANDOFF_DIR)/$$view.log; \
+	    BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LOG_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_VIEW=$$view \
+	        HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl \
+	        > $(ECO_HANDOFF_LOGS)/$$view.log; \
 	done
-	$(HANDOFF_CHECK) --netlist $(ECO_DIR)/final.v --def $(ECO_DIR)/final.def --lef $(ECO_HANDOFF_DIR)/$(DESIGN).lef \
-	    --slow $(ECO_HANDOFF_DIR)/$(DESIGN)_slow.lib --typ $(ECO_HANDOFF_DIR)/$(DESIGN)_typ.lib \
-	    --fast $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib | tee $(ECO_HANDOFF_DIR)/check.log
+
+# copies of the ECO database's own files
+$(ECO_HANDOFF_DIR)/$(DESIGN).gds: $(ECO_DIR)/final.gds
+$(ECO_HANDOFF_DIR)/$(DESIGN).v: $(ECO_DIR)/final.v
+$(ECO_HANDOFF_DIR)/$(DESIGN)_slow.spef: $(ECO_DIR)/final.slow.spef
+$(ECO_HANDOFF_DIR)/$(DESIGN)_typ.spef: $(ECO_DIR)/final.spef
+$(ECO_HANDOFF_DIR)/$(DESIGN)_fast.spef: $(ECO_DIR)/final.fast.spef
+$(ECO_HANDOFF_COPIES): | $(ECO_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the ECO keeps the flop names, so the stitching step's list holds for it
+$(ECO_HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(ECO_DIR)/final.gds $(BUILD_DIR)/chains.txt $(ECO_STDCELL_LIB) \
+    scripts/scan_chains.py scripts/liberty_cells.py
+	@mkdir -p $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_LOGS)
+	$(OPENROAD_PYTHON) scripts/scan_chains.py $(ECO_DIR)/final.odb $(BUILD_DIR)/chains.txt $@ \
+	    --liberty $(ECO_STDCELL_LIB) | tee $(ECO_HANDOFF_LOGS)/scan_chains.log
 
 signoff-eco: $(ECO_DIR)/final.gds
 	status=0; \

@@ -114,32 +114,93 @@ sign-off configuration leaves out at this size, pass on the same GDS and on the 
 Hand-off views
 ==============
 
-``make handoff`` writes the LEF abstract and the Liberty timing models of the routed block from
-``build/dundalk_kpr/final.odb`` into ``build/dundalk_kpr/handoff/`` and then checks them. The other views come from
-the flow itself. The target covers the frozen database. ``make handoff-eco`` writes the same views of the ECO database, which
-carries the late kit update, into ``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's
-extraction (``final.spef`` and its corner copies), and checks them in the same way. Both databases of run r31 are
-signed off, the ECO database under the updated kit, and their views pass the check.
+The block is handed to integration as a package, a folder of files that can be taken alone. ``make handoff``
+builds the package of the frozen database (``build/dundalk_kpr/final.odb``) in ``build/dundalk_kpr/handoff/`` and
+checks it. ``make handoff-eco`` builds the package of the ECO database, which carries the late kit update, in
+``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's extraction, and checks it in the same
+way. ``make signoff RUN=<name>`` or ``make handoff RUN=<name>`` gives the package a run name. The logs, the run-time
+SDC copies of the timing models and the check reports are written to ``handoff_logs/`` beside the package folder, so
+that the folder holds nothing but the package. Both databases of run r31 are signed off, the ECO database under
+the updated kit.
 
 The late kit update costs the block 0.075 ns of setup slack at the slow corner. The sign-off reads +0.248 ns on the
 frozen database and +0.173 ns on the ECO database under the updated kit. Hold slack at the fast corner goes from
 +0.050 ns to +0.035 ns (``runs/r31_eco_kit_update.rst``).
 
-=============  =========================================  ==========================================================
-View           File                                       Contents
-=============  =========================================  ==========================================================
-GDS            ``final.gds``                              full layout with the standard cells and the ten SRAM macros
-LEF            ``handoff/dundalk_kpr.lef``                abstract with the outline, the pins, the TopMetal1 supply
-                                                          pins and the obstructions
-Liberty        ``handoff/dundalk_kpr_slow.lib``,          timing model of the block's ports, one file and library a
-               ``handoff/dundalk_kpr_typ.lib``,           corner (``dundalk_kpr_slow``, ``dundalk_kpr_typ``,
-               ``handoff/dundalk_kpr_fast.lib``           ``dundalk_kpr_fast``)
-netlist        ``final.v``                                gate-level Verilog, with the scan chains
-SPEF           ``8_route.slow.spef``, ``8_route.spef``,   parasitics of the routed block at the slow, typical and
-               ``8_route.fast.spef``                      fast corners
-SDC            ``constraints/func.sdc``,                  the block's constraints for the modes ``func`` and
-               ``constraints/shift.sdc``                  ``shift``
-=============  =========================================  ==========================================================
+===============================  ======================================================================
+File                             Contents
+===============================  ======================================================================
+``dundalk_kpr.gds``              full layout with the standard cells and the ten SRAM macros, a copy of
+                                 the database's ``final.gds``
+``dundalk_kpr.lef``              abstract with the outline, the pins, the TopMetal1 supply pins and the
+                                 obstructions
+``dundalk_kpr_slow.lib``,        timing model of the block's ports, one file and library a corner
+``dundalk_kpr_typ.lib``,         (``dundalk_kpr_slow``, ``dundalk_kpr_typ``, ``dundalk_kpr_fast``)
+``dundalk_kpr_fast.lib``
+``dundalk_kpr.v``                gate-level Verilog netlist with the scan chains, a copy of ``final.v``
+``dundalk_kpr_slow.spef``,       parasitics of the routed block at the slow, typical and fast corners,
+``dundalk_kpr_typ.spef``,        copies of ``8_route.slow.spef``, ``8_route.spef`` and
+``dundalk_kpr_fast.spef``        ``8_route.fast.spef`` (ECO: ``final.slow.spef``, ``final.spef`` and
+                                 ``final.fast.spef``)
+``dundalk_kpr_func.sdc``,        the block's constraints for the modes ``func`` and ``shift``, written by
+``dundalk_kpr_shift.sdc``        ``make handoff-sdc`` (ECO: ``make handoff-sdc-eco``)
+``dundalk_kpr_output_hold.txt``  hold figures of the outputs, which the timing models do not give, written
+                                 by ``make output-spread`` (ECO: ``make output-spread-eco``)
+``dundalk_kpr_scan_chains.txt``  the eight scan chains in shift order, traced in the database
+``MANIFEST.txt``                 run, commit and database of the package, and the size and sha256 of
+                                 every other file
+===============================  ======================================================================
+
+Manifest
+--------
+
+``MANIFEST.txt`` is written after every other file of the package. Its header gives the run name (``run r33``),
+which is ``unnamed`` when the make variable ``RUN`` is not set, and the commit of the checkout that built the package
+(``commit`` and the 40-digit id). The word ``modified`` follows the id when tracked files of the checkout differ from
+that commit. Files that git does not track, such as the build folder, do not count. A ``database`` line names the
+database that the package was taken from. Each further line gives one file's name, its size in bytes and its sha256,
+in the order of the names. Lines that begin with ``#`` are comments.
+
+Scan chains
+-----------
+
+``scripts/scan_chains.py`` writes ``dundalk_kpr_scan_chains.txt`` from the final database. Each chain is traced from
+its ``scan_in`` port through buffers and inverters to the scan data input of a flop, and from that flop's output to
+the next, until it reaches its ``scan_out`` port. The scan data input and output are the pins of types
+``test_scan_in`` and ``test_scan_out`` in the flop's ``test_cell`` group of the standard-cell Liberty library (``SCD``
+and ``Q`` of the ``sg13g2_sdfrbpq`` flops). The clock of a chain is found by tracing each flop's clock pin back
+through the clock tree and its gates to ``clk`` or ``hclk``. The script fails, and writes no file, if a step reaches
+no scan input or more than one, passes an odd number of inverters, returns to a flop already chained or ends on
+another port, if a chain mixes clocks or differs from the planned clock, if a scan flop is left out, or if a chain
+differs from the stitching step's list (``chains.txt``). The ECO keeps the flop names and the chains, and changes the
+masters.
+
+A chain begins with a line of the chain number, the ``scan_in`` port, the ``scan_out`` port, the clock and the length.
+A line for each flop follows in shift order: the position, the instance name and the master. Position 0 is the flop
+whose scan input is driven from ``scan_in``, and the last flop drives ``scan_out``. Instance names are those of the
+netlist, without the backslash that escapes them there. For example::
+
+    chain 0 scan_in[0] scan_out[0] clk 1192
+    0 u_test.u_gradient_s.sum_q[21]$_DFF_P_ sg13g2_sdfrbpq_1
+    1 u_test.u_gradient_s.carry_q[22]$_DFF_P_ sg13g2_sdfrbpq_1
+
+The chains of run r33 trace cleanly in both databases, with the same flops in the same order:
+
+=====  ==============  ===============  =====  ======
+Chain  Scan input      Scan output      Clock  Flops
+=====  ==============  ===============  =====  ======
+0      ``scan_in[0]``  ``scan_out[0]``  clk    1,192
+1      ``scan_in[1]``  ``scan_out[1]``  clk    1,191
+2      ``scan_in[2]``  ``scan_out[2]``  clk    1,191
+3      ``scan_in[3]``  ``scan_out[3]``  clk    1,191
+4      ``scan_in[4]``  ``scan_out[4]``  clk    1,192
+5      ``scan_in[5]``  ``scan_out[5]``  clk    1,192
+6      ``scan_in[6]``  ``scan_out[6]``  clk    1,191
+7      ``scan_in[7]``  ``scan_out[7]``  hclk   163
+=====  ==============  ===============  =====  ======
+
+The 8,503 flops of run r33 are 8,408 ``sg13g2_sdfrbpq_1`` and 95 ``sg13g2_sdfrbpq_2`` in the frozen netlist, and all
+are ``sg13g2_sdfrbpq_2`` in the ECO netlist.
 
 LEF abstract
 ------------
@@ -196,10 +257,20 @@ The die's bounding box in that database is 3033.12 x 2029.86 um.
 Check
 -----
 
-``scripts/check_handoff.py`` reads the LEF, the three models, ``final.v`` and ``final.def``. It fails unless all of
+``scripts/check_package.py`` checks a package folder against its manifest and its database. It fails unless all of
 the following hold:
 
-* Every port bit of ``final.v`` is a LEF pin and a pin of every model, with the same direction, and neither view has
+* The folder holds exactly the files of the table above, and none of them is empty.
+* The manifest lists exactly the other files, with their sizes and sha256, and its run and commit lines are filled.
+* The GDS, the netlist and the three SPEF files are equal (sha256) to the database's files that they were copied from.
+* The scan chain file holds chains 0 to 7 from ``scan_in[n]`` to ``scan_out[n]`` on ``clk`` or ``hclk``, each with as
+  many flops as its length, every flop is a scan flop of the netlist under the listed master and appears once, and
+  the lengths add up to the number of scan flops in the netlist.
+
+The package check then runs ``scripts/check_handoff.py`` on the LEF, the three models, the package's netlist and the
+database's DEF. That check fails unless all of the following hold:
+
+* Every port bit of the netlist is a LEF pin and a pin of every model, with the same direction, and neither view has
   another signal pin.
 * The LEF has the macro ``dundalk_kpr`` of class BLOCK, with the bounding box of the DIEAREA as its SIZE, and with a
   VDD pin of USE POWER and a VSS pin of USE GROUND on TopMetal1. Its OVERLAP rectangles cover exactly the DIEAREA, no
@@ -209,7 +280,11 @@ the following hold:
 * Every clock-to-output arc, interpolated at 15 fF, is faster at the fast corner than at the typical corner and
   faster at the typical corner than at the slow corner, for the rising and the falling output.
 
-A file that is missing or cannot be read in full fails the check. ``make handoff`` first runs
-``make handoff-selftest``, which shows that the check passes on the small views in ``tests/cases/handoff`` and rejects
-both a LEF without the pin of ``kp_data[1]`` and a fast model with the slow corner's delays. The check does not
-compare pin positions with the DEF, and it does not compare the models' arcs with a timing run of the whole block.
+A file that is missing or cannot be read in full fails either check. ``make handoff`` and ``make handoff-eco`` first
+run ``make handoff-selftest``, which shows that the view check passes on the small views in ``tests/cases/handoff``
+and rejects both a LEF without the pin of ``kp_data[1]`` and a fast model with the slow corner's delays. They then run
+``make package-selftest``, which shows that the package check passes on the small package in
+``tests/cases/package/good`` and rejects it once with one wrong sha256 in its manifest and once without
+``dundalk_kpr_fast.spef``, each with that error alone. The checks do not read the GDS, the SPEF and the SDC files
+beyond their hashes, do not compare pin positions with the DEF, and do not compare the models' arcs with a timing run
+of the whole block.

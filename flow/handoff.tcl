@@ -66,11 +66,14 @@ set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "8_ro
 read_spef [expr {$view eq "typ" ? "$build/$spef.spef" : "$build/$spef.$view.spef"}]
 
 # functional constraints without the input driver
-# the model would add the driver's delay on clk to every arc, so a run-time copy of the SDC leaves it out
+# the model would add the driver's delay on clk to every arc, so a run-time copy of the SDC leaves it out. The copy
+# is written beside the logs, because the package folder holds nothing but the package.
 set stream [open constraints/func.sdc]
 set lines [split [read $stream] \n]
 close $stream
-set sdc $handoff/func_$view.sdc
+set logs $::env(HANDOFF_LOG_DIR)
+file mkdir $logs
+set sdc $logs/func_$view.sdc
 set stream [open $sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] \n]
 close $stream
