@@ -143,7 +143,10 @@ def check(options, errors, notes):
     for pair in options.source:
         name, _, path = pair.partition("=")
         sources[name] = path
-    for name in [f"{design}.gds", f"{design}.v", *parasitics]:
+    copies = [f"{design}.gds", f"{design}.v", *parasitics]
+    for name in sorted(set(sources) - set(copies)):
+        errors.append(f"{name} is not a copy of a database file")
+    for name in copies:
         if name not in sources:
             errors.append(f"{name}: no source file given to compare with")
         elif sha256(sources[name]) != hashes[name]:
