@@ -201,7 +201,7 @@ HANDOFF_CASES := tests/cases/handoff
 HANDOFF_CASE_FILES := --netlist $(HANDOFF_CASES)/$(DESIGN).v --def $(HANDOFF_CASES)/$(DESIGN).def \
     --slow $(HANDOFF_CASES)/$(DESIGN)_slow.lib --typ $(HANDOFF_CASES)/$(DESIGN)_typ.lib
 
-handoff: handoff-selftest package-selftest handoff-package $(BUILD_DIR)/final.def
+handoff: handoff-selftest package-selftest scan-chains-selftest handoff-package $(BUILD_DIR)/final.def
 	$(PACKAGE_CHECK) $(HANDOFF_DIR) --def $(BUILD_DIR)/final.def --liberty $(STDCELL_LIB) \
 	    $(addprefix --source ,$(HANDOFF_SOURCES)) | tee $(HANDOFF_LOGS)/package_check.log
 
@@ -238,6 +238,18 @@ $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/ch
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	$(OPENROAD_PYTHON) scripts/scan_chains.py $< $(BUILD_DIR)/chains.txt $@ --liberty $(STDCELL_LIB) \
 	    | tee $(HANDOFF_LOGS)/scan_chains.log
+
+# the tracer must reject a chain list with two neighbouring flops of chain 0 swapped
+.PHONY: scan-chains-selftest
+scan-chains-selftest: $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt
+	@mkdir -p $(HANDOFF_LOGS)
+	awk 'NR == FNR {if ($$1 == 0 && $$2 == 1) first = $$3; if ($$1 == 0 && $$2 == 2) second = $$3; next} \
+	    $$1 == 0 && $$2 == 1 {$$3 = second} $$1 == 0 && $$2 == 2 {$$3 = first} {print}' \
+	    $(BUILD_DIR)/chains.txt $(BUILD_DIR)/chains.txt > $(HANDOFF_LOGS)/chains_swapped.txt
+	if $(OPENROAD_PYTHON) scripts/scan_chains.py $< $(HANDOFF_LOGS)/chains_swapped.txt \
+	    $(HANDOFF_LOGS)/scan_chains_swapped.txt --liberty $(STDCELL_LIB) > $(HANDOFF_LOGS)/scan_chains_selftest.log; then \
+	    echo "error: the tracer accepts a chain list with two flops swapped"; exit 1; fi
+	grep -F "chain 0 differs from $(HANDOFF_LOGS)/chains_swapped.txt at position 1" $(HANDOFF_LOGS)/scan_chains_selftest.log
 
 # the view check must pass on the small views and reject a LEF without a pin and a fast model with slow delays
 handoff-selftest:
