@@ -259,3 +259,62 @@ signoff-eco: $(ECO_DIR)/final.gds
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
+
+# hold margins for the chip at the block's outputs
+# the spread of the arrivals at every output at the fast corner, one OpenROAD session a mode, against the
+# clock-to-output arcs of the fast model; the report goes into the hand-off package
+.PHONY: output-spread output-spread-eco output-spread-selftest
+OUTPUT_SPREAD := $(OPENROAD) scripts/report_output_spread.tcl
+OUTPUT_HOLD := $(PYTHON_EXE) scripts/output_hold.py
+OUTPUT_HOLD_CASES := tests/cases/output_hold
+SPREAD_MODES := func shift
+
+output-spread: output-spread-selftest $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	for mode in $(SPREAD_MODES); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(HANDOFF_DIR)/output_spread_$$mode.log; \
+	done
+	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(HANDOFF_DIR)/output_arrivals_$(mode).txt) \
+	    --model $(HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
+	    --target "make output-spread" | tee $(HANDOFF_DIR)/output_hold.log
+
+output-spread-eco: output-spread-selftest $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib
+	for mode in $(SPREAD_MODES); do \
+	    BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final \
+	        SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(ECO_HANDOFF_DIR)/output_spread_$$mode.log; \
+	done
+	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(ECO_HANDOFF_DIR)/output_arrivals_$(mode).txt) \
+	    --model $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(ECO_HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
+	    --target "make output-spread-eco" | tee $(ECO_HANDOFF_DIR)/output_hold.log
+
+# the ECO's fast model, keyed to its inputs; handoff-eco writes it again with the other views
+$(ECO_HANDOFF_DIR)/fast.inputs: $(ECO_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt flow/config.tcl flow/handoff.tcl \
+    constraints/func.sdc FORCE
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	@{ sha256sum $(filter-out FORCE,$^) $(ECO_DIR)/final.odb; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib: $(ECO_HANDOFF_DIR)/fast.inputs
+	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=fast HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) \
+	    HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl | tee $(ECO_HANDOFF_DIR)/fast.log
+
+# the report must come from the small case and be refused for a group that matches no port, a line that is not
+# read and a model with the slow corner's delays
+output-spread-selftest:
+	@mkdir -p $(HANDOFF_DIR)
+	$(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
+	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib --out $(HANDOFF_DIR)/selftest_output_hold.txt
+	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_without_cand_ready.txt \
+	    --arrivals $(OUTPUT_HOLD_CASES)/shift.txt --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
+	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_group.log; then \
+	    echo "error: the report accepts a group that matches no port"; exit 1; fi
+	grep -F "group cand_ready: cand_ready matches no output port" $(HANDOFF_DIR)/selftest_output_group.log
+	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_unparsed.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
+	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
+	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_line.log; then \
+	    echo "error: the report accepts an arrival line that it cannot read"; exit 1; fi
+	grep -F "line not read" $(HANDOFF_DIR)/selftest_output_line.log
+	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
+	    --model $(OUTPUT_HOLD_CASES)/slow_delays.lib \
+	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_model.log; then \
+	    echo "error: the report accepts a model with the slow corner's delays"; exit 1; fi
+	grep -F "model arcs differ from the latest arrival" $(HANDOFF_DIR)/selftest_output_model.log

@@ -177,10 +177,50 @@ clock-to-output delays include the block's insertion delay. The port delays, the
 block's constraints are not in the models, and the chip applies its own. The supply ports are not in the models, as
 in the kit's cell libraries.
 
-Note that a clock-to-output arc gives the latest arrival at its corner. A hold check at the chip against the fast
-model is therefore optimistic by the spread between the earliest and the latest path to the port. For ``kp_valid`` at
-the fast corner of run r19, with the sign-off's derates and 15 fF, that spread was 0.24 ns (2.032 against
-2.274 ns).
+Note that a clock-to-output arc gives the latest arrival at its corner, so a hold check at the chip against the fast
+model is optimistic by the difference between the arc and the earliest arrival at the port. The chip must add the hold
+margins below to the hold checks of the block's outputs. ``make output-spread`` measures them on the frozen database
+and ``make output-spread-eco`` on the ECO database. Each target reads the libraries and the extraction of the fast
+model, one OpenROAD session a mode, and writes ``handoff/dundalk_kpr_output_hold.txt`` beside the models with the
+earliest and latest arrival and the model's arc at 15 fF for every output bit. The functional outputs are timed in
+mode ``func`` and ``scan_out`` in mode ``shift``. The ten constant bits of ``hrdata`` have no arc. A port of a group
+that is not found, a report line that is not read or a missing figure fails the target. Both targets first run
+``make output-spread-selftest``, which shows that the report is refused for a group that matches no port, for an
+arrival line that is not read and for a model with the slow corner's delays.
+
+The margins are taken as the models are, without the block's 5% derate and without the input driver, because the chip
+applies its own derate to the arcs. Each output is driven from one flop on one branch of its clock tree, so its
+earliest and latest arrival differ by 0.1 ps at most. The arcs at 15 fF lie 5 to 16 ps above the latest arrival,
+because ``write_timing_model`` starts from arrivals that already carry the 15 fF output load of the constraints and
+then adds the load from its table. The margin of a group is the largest difference between the arc and the earliest
+arrival, rounded up to the next 10 ps. With the sign-off's derate and input driver the spread is about 0.2 ns on the
+``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
+
+The figures are from run r33, in ps, at the fast corner and 15 fF.
+
+====================================  =====  ======  ===========  ======  ============
+Frozen database                       Mode   Spread  Arc above    Margin  Spread with
+                                                     latest               derate
+====================================  =====  ======  ===========  ======  ============
+``tile_ready``                        func   0.0     15.2         20      199.0
+``cand_ready``                        func   0.0     16.1         20      204.6
+``kp_valid``, ``kp_data``             func   0.1     14.4         20      199.0
+``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.3         20      59.9
+``scan_out``                          shift  0.1     8.9          10      212.9
+``scan_out``                          func   0.1     9.0          10      212.9
+====================================  =====  ======  ===========  ======  ============
+
+====================================  =====  ======  ===========  ======  ============
+ECO database                          Mode   Spread  Arc above    Margin  Spread with
+                                                     latest               derate
+====================================  =====  ======  ===========  ======  ============
+``tile_ready``                        func   0.0     13.6         20      196.3
+``cand_ready``                        func   0.1     15.2         20      202.3
+``kp_valid``, ``kp_data``             func   0.1     13.7         20      195.8
+``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.1         20      61.0
+``scan_out``                          shift  0.1     8.1          10      205.1
+``scan_out``                          func   0.1     8.2          10      205.1
+====================================  =====  ======  ===========  ======  ============
 
 The figures below are from the hand-off views of run r31, at 15 fF on the output and for a rising clock and output.
 
