@@ -259,3 +259,38 @@ signoff-eco: $(ECO_DIR)/final.gds
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
+
+# clock tree diagnosis
+# one session a corner; the ECO's summary reads the frozen database's slow corner to tell the delay cells that it kept
+# from the hold buffers that it added, so make clock-tree runs first
+.PHONY: clock-tree clock-tree-eco clock-tree-selftest
+CLOCK_TREE_SUMMARY := python3 scripts/clock_tree_summary.py
+CLOCK_TREE_CASES := tests/cases/clock_tree
+
+clock-tree: clock-tree-selftest
+	for corner in slow fast typ; do \
+	    BUILD_DIR=$(BUILD_DIR) CORNER=$$corner CLOCK_TREE_SPEF=8_route \
+	        $(OPENROAD) scripts/report_clock_tree.tcl > $(BUILD_DIR)/clock_tree_$$corner.log; \
+	done
+	$(CLOCK_TREE_SUMMARY) --build $(BUILD_DIR) --output $(BUILD_DIR)/clock_tree.txt > /dev/null
+
+clock-tree-eco: clock-tree-selftest
+	for corner in slow fast typ; do \
+	    BUILD_DIR=$(ECO_DIR) CORNER=$$corner CLOCK_TREE_SPEF=final CLOCK_TREE_KIT_DIR=$(KIT_UPDATE_DIR) \
+	        $(OPENROAD) scripts/report_clock_tree.tcl > $(ECO_DIR)/clock_tree_$$corner.log; \
+	done
+	$(CLOCK_TREE_SUMMARY) --build $(ECO_DIR) --frozen $(BUILD_DIR)/clock_tree_slow.tsv \
+	    --output $(ECO_DIR)/clock_tree.txt > /dev/null
+
+# the summary must pass on the small case and reject a line that it cannot read and a session without its end mark
+clock-tree-selftest:
+	@mkdir -p $(BUILD_DIR)
+	$(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --output $(BUILD_DIR)/clock_tree_selftest.txt > /dev/null
+	if $(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --slow $(CLOCK_TREE_CASES)/unparsed_line.tsv \
+	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
+	    echo "error: the summary accepts a sink line without its branch"; exit 1; fi
+	grep -F "sink line has 13 fields" $(BUILD_DIR)/clock_tree_selftest.log
+	if $(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --slow $(CLOCK_TREE_CASES)/no_end.tsv \
+	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
+	    echo "error: the summary accepts a session without its end mark"; exit 1; fi
+	grep -F "no end mark" $(BUILD_DIR)/clock_tree_selftest.log
