@@ -389,3 +389,13 @@ any hold repair. Cell counts leave out ties and the buffers that synthesis leave
      - not measured
      - not measured
      - 0 (extra rules); 14 density rules
+   * - :doc:`clock_tree_diagnosis`
+     - 88f96a9 (databases of r33), ``make clock-tree clock-tree-eco``
+     - clock tree and hold cells of the frozen and ECO databases; no flow change
+     - 42,108
+     - hold cells 21,947 (frozen), 27,588 (ECO)
+     - not measured
+     - not measured
+     - +0.050 fast (frozen), +0.040 fast (ECO)
+     - not measured
+     - not measured
