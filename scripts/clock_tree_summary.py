@@ -182,7 +182,7 @@ def describe_sink(lines, label, sink, data):
                      f"({stage['region']}, {stage['x']:.0f} {stage['y']:.0f})")
 
 
-def report(database, paths, frozen_path):
+def report(paths, frozen_path):
     corners = {corner: read_corner(paths[corner], corner) for corner in CORNERS}
     frozen = read_corner(frozen_path, "slow") if frozen_path else None
     slow = corners["slow"]
@@ -348,7 +348,7 @@ def main():
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     paths = {corner: getattr(arguments, corner) or f"{arguments.build}/clock_tree_{corner}.tsv" for corner in CORNERS}
-    text = report(arguments.build, paths, arguments.frozen)
+    text = report(paths, arguments.frozen)
     with open(arguments.output, "w") as stream:
         stream.write(text)
     print(text, end="")
