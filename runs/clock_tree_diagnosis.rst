@@ -15,6 +15,7 @@ each clock from its port through the buffers and clock gates to the flop and SRA
 ``scripts/clock_tree_summary.py`` writes ``clock_tree.txt`` in each build folder. Arrivals are late rising arrivals
 from the clock port, with the input driver of the constraints. The sessions took 37 to 44 s at the slow and typical
 corners and 97 s (frozen) and 144 s (ECO) at the fast corner, where the hold path of every hold cell is traced.
+``make clock-tree`` took 162 s and ``make clock-tree-eco`` 223 s, one session at a time.
 
 The tree
 ========
