@@ -382,51 +382,89 @@ OUTPUT_HOLD_CASES := tests/cases/output_hold
 SPREAD_MODES := func shift
 
 output-spread: output-spread-selftest $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	@mkdir -p $(HANDOFF_LOGS)
 	for mode in $(SPREAD_MODES); do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(HANDOFF_DIR)/output_spread_$$mode.log; \
+	    SPREAD_DIR=$(HANDOFF_LOGS) SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(HANDOFF_LOGS)/output_spread_$$mode.log; \
 	done
-	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(HANDOFF_DIR)/output_arrivals_$(mode).txt) \
+	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(HANDOFF_LOGS)/output_arrivals_$(mode).txt) \
 	    --model $(HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
-	    --target "make output-spread" | tee $(HANDOFF_DIR)/output_hold.log
+	    --target "make output-spread" | tee $(HANDOFF_LOGS)/output_hold.log
 
 output-spread-eco: output-spread-selftest $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib
+	@mkdir -p $(ECO_HANDOFF_LOGS)
 	for mode in $(SPREAD_MODES); do \
-	    BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final \
-	        SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(ECO_HANDOFF_DIR)/output_spread_$$mode.log; \
+	    BUILD_DIR=$(ECO_DIR) SPREAD_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final \
+	        SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(ECO_HANDOFF_LOGS)/output_spread_$$mode.log; \
 	done
-	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(ECO_HANDOFF_DIR)/output_arrivals_$(mode).txt) \
+	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(ECO_HANDOFF_LOGS)/output_arrivals_$(mode).txt) \
 	    --model $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(ECO_HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
-	    --target "make output-spread-eco" | tee $(ECO_HANDOFF_DIR)/output_hold.log
+	    --target "make output-spread-eco" | tee $(ECO_HANDOFF_LOGS)/output_hold.log
 
 # the ECO's fast model, keyed to its inputs; handoff-eco writes it again with the other views
-$(ECO_HANDOFF_DIR)/fast.inputs: $(ECO_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt flow/config.tcl flow/handoff.tcl \
+$(ECO_HANDOFF_LOGS)/fast.inputs: $(ECO_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt flow/config.tcl flow/handoff.tcl \
     constraints/func.sdc FORCE
-	@mkdir -p $(ECO_HANDOFF_DIR)
-	@{ sha256sum $(filter-out FORCE,$^) $(ECO_DIR)/final.odb; openroad -version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(ECO_HANDOFF_LOGS)
+	@{ sha256sum $(filter-out FORCE,$^) $(ECO_DIR)/final.odb; openroad -version; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-$(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib: $(ECO_HANDOFF_DIR)/fast.inputs
-	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=fast HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) \
-	    HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl | tee $(ECO_HANDOFF_DIR)/fast.log
+$(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib: $(ECO_HANDOFF_LOGS)/fast.inputs
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LOG_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_VIEW=fast \
+	    HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl | tee $(ECO_HANDOFF_LOGS)/fast.log
 
 # the report must come from the small case and be refused for a group that matches no port, a line that is not
 # read and a model with the slow corner's delays
 output-spread-selftest:
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
 	$(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
-	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib --out $(HANDOFF_DIR)/selftest_output_hold.txt
+	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib --out $(HANDOFF_LOGS)/selftest_output_hold.txt
 	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_without_cand_ready.txt \
 	    --arrivals $(OUTPUT_HOLD_CASES)/shift.txt --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
-	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_group.log; then \
+	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_group.log; then \
 	    echo "error: the report accepts a group that matches no port"; exit 1; fi
-	grep -F "group cand_ready: cand_ready matches no output port" $(HANDOFF_DIR)/selftest_output_group.log
+	grep -F "group cand_ready: cand_ready matches no output port" $(HANDOFF_LOGS)/selftest_output_group.log
 	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_unparsed.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
 	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
-	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_line.log; then \
+	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_line.log; then \
 	    echo "error: the report accepts an arrival line that it cannot read"; exit 1; fi
-	grep -F "line not read" $(HANDOFF_DIR)/selftest_output_line.log
+	grep -F "line not read" $(HANDOFF_LOGS)/selftest_output_line.log
 	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
 	    --model $(OUTPUT_HOLD_CASES)/slow_delays.lib \
-	    --out $(HANDOFF_DIR)/selftest_output_hold.txt > $(HANDOFF_DIR)/selftest_output_model.log; then \
+	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_model.log; then \
 	    echo "error: the report accepts a model with the slow corner's delays"; exit 1; fi
-	grep -F "model arcs differ from the latest arrival" $(HANDOFF_DIR)/selftest_output_model.log
+	grep -F "model arcs differ from the latest arrival" $(HANDOFF_LOGS)/selftest_output_model.log
+
+# clock tree diagnosis
+# one session a corner; the ECO's summary reads the frozen database's slow corner to tell the delay cells that it kept
+# from the hold buffers that it added, so make clock-tree runs first
+.PHONY: clock-tree clock-tree-eco clock-tree-selftest
+CLOCK_TREE_SUMMARY := python3 scripts/clock_tree_summary.py
+CLOCK_TREE_CASES := tests/cases/clock_tree
+
+clock-tree: clock-tree-selftest
+	for corner in slow fast typ; do \
+	    BUILD_DIR=$(BUILD_DIR) CORNER=$$corner CLOCK_TREE_SPEF=8_route \
+	        $(OPENROAD) scripts/report_clock_tree.tcl > $(BUILD_DIR)/clock_tree_$$corner.log; \
+	done
+	$(CLOCK_TREE_SUMMARY) --build $(BUILD_DIR) --output $(BUILD_DIR)/clock_tree.txt > /dev/null
+
+clock-tree-eco: clock-tree-selftest
+	for corner in slow fast typ; do \
+	    BUILD_DIR=$(ECO_DIR) CORNER=$$corner CLOCK_TREE_SPEF=final CLOCK_TREE_KIT_DIR=$(KIT_UPDATE_DIR) \
+	        $(OPENROAD) scripts/report_clock_tree.tcl > $(ECO_DIR)/clock_tree_$$corner.log; \
+	done
+	$(CLOCK_TREE_SUMMARY) --build $(ECO_DIR) --frozen $(BUILD_DIR)/clock_tree_slow.tsv \
+	    --output $(ECO_DIR)/clock_tree.txt > /dev/null
+
+# the summary must pass on the small case and reject a line that it cannot read and a session without its end mark
+clock-tree-selftest:
+	@mkdir -p $(BUILD_DIR)
+	$(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --output $(BUILD_DIR)/clock_tree_selftest.txt > /dev/null
+	if $(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --slow $(CLOCK_TREE_CASES)/unparsed_line.tsv \
+	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
+	    echo "error: the summary accepts a sink line without its branch"; exit 1; fi
+	grep -F "sink line has 13 fields" $(BUILD_DIR)/clock_tree_selftest.log
+	if $(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --slow $(CLOCK_TREE_CASES)/no_end.tsv \
+	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
+	    echo "error: the summary accepts a session without its end mark"; exit 1; fi
+	grep -F "no end mark" $(BUILD_DIR)/clock_tree_selftest.log

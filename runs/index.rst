@@ -390,3 +390,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - not measured
      - not measured
      - 0 (extra rules); 14 density rules
+   * - :doc:`clock_tree_diagnosis`
+     - 88f96a9 (databases of r33), ``make clock-tree clock-tree-eco``
+     - clock tree and hold cells of the frozen and ECO databases; no flow change
+     - 42,108
+     - hold cells 21,947 (frozen), 27,588 (ECO)
+     - not measured
+     - not measured
+     - +0.050 fast (frozen), +0.040 fast (ECO)
+     - not measured
+     - not measured

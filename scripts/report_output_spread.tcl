@@ -1,9 +1,9 @@
 source flow/config.tcl
 set build $::env(BUILD_DIR)
-set handoff $::env(HANDOFF_DIR)
+set work $::env(SPREAD_DIR)
 set mode $::env(SPREAD_MODE)
 set_thread_count $threads
-file mkdir $handoff
+file mkdir $work
 read_db $build/final.odb
 
 # fast corner as the fast hand-off view loads it
@@ -39,7 +39,7 @@ foreach command {set_driving_cell set_timing_derate} {
         error "$constraints has no $command line"
     }
 }
-set sdc $handoff/output_spread_$mode.sdc
+set sdc $work/output_spread_$mode.sdc
 set stream [open $sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines $pattern] \n]
 close $stream
@@ -57,7 +57,7 @@ if {![llength $names]} {
     error "no output ports in $build/final.odb"
 }
 
-set path $handoff/output_arrivals_$mode.txt
+set path $work/output_arrivals_$mode.txt
 set report [open $path w]
 puts $report "database $build/final.odb"
 puts $report "spef $spef_file"
