@@ -259,3 +259,44 @@ signoff-eco: $(ECO_DIR)/final.gds
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
+
+# resolved constraints of the hand-off
+# each mode's SDC is written with the port delays resolved on the final database, one file a corner (the slow
+# corner's without a suffix), and timed against the source constraints in plain OpenSTA, one corner a session
+.PHONY: handoff-sdc handoff-sdc-eco
+SDC_CHECK := python3 scripts/check_sdc.py
+
+# arguments: build folder, SPEF base name, environment of the kit, options of the check
+handoff_sdc = \
+    mkdir -p $(1)/handoff $(1)/handoff_logs; \
+    for mode in func shift; do \
+        sessions=""; \
+        for corner in slow typ fast; do \
+            suffix=$$([ $$corner = slow ] || echo _$$corner); \
+            BUILD_DIR=$(1) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_SPEF=$(2) $(3) \
+                SDC_OUT=$(1)/handoff/$(DESIGN)_$$mode$$suffix.sdc \
+                $(OPENROAD) flow/write_sdc.tcl > $(1)/handoff_logs/write_$${mode}_$$corner.log & \
+            sessions="$$sessions $$!"; \
+        done; \
+        for session in $$sessions; do wait $$session; done; \
+    done; \
+    $(SDC_CHECK) --build $(1) --spef $(2) --written $(1)/handoff --logs $(1)/handoff_logs \
+        --report $(1)/handoff_logs/sdc_check.txt $(4); \
+    $(call handoff_sdc_selftest,$(1),$(2),$(4))
+
+# a written file without the output delay of kp_valid for setup must fail, and the report must name the port
+handoff_sdc_selftest = \
+    mkdir -p $(1)/handoff_logs/selftest; \
+    grep -v '^set_output_delay .* -max .*\[get_ports {kp_valid}\]$$' $(1)/handoff/$(DESIGN)_func.sdc \
+        > $(1)/handoff_logs/selftest/$(DESIGN)_func.sdc || true; \
+    test $$(($$(wc -l < $(1)/handoff/$(DESIGN)_func.sdc) - $$(wc -l < $(1)/handoff_logs/selftest/$(DESIGN)_func.sdc))) -eq 1; \
+    if $(SDC_CHECK) --build $(1) --spef $(2) --written $(1)/handoff_logs/selftest --logs $(1)/handoff_logs/selftest \
+        --report $(1)/handoff_logs/selftest/sdc_check.txt --modes func --corners slow $(3) > /dev/null; then \
+        echo "error: the SDC check accepts a file without the output delay of kp_valid"; exit 1; fi; \
+    grep -F "port kp_valid setup slack inf ns written" $(1)/handoff_logs/selftest/sdc_check.txt
+
+handoff-sdc: $(BUILD_DIR)/final.gds
+	$(call handoff_sdc,$(BUILD_DIR),8_route,,)
+
+handoff-sdc-eco: $(ECO_DIR)/final.gds
+	$(call handoff_sdc,$(ECO_DIR),final,HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR),--kit-dir $(KIT_UPDATE_DIR))
