@@ -289,7 +289,8 @@ handoff_sdc_selftest = \
     mkdir -p $(1)/handoff_logs/selftest; \
     grep -v '^set_output_delay .* -max .*\[get_ports {kp_valid}\]$$' $(1)/handoff/$(DESIGN)_func.sdc \
         > $(1)/handoff_logs/selftest/$(DESIGN)_func.sdc || true; \
-    test $$(($$(wc -l < $(1)/handoff/$(DESIGN)_func.sdc) - $$(wc -l < $(1)/handoff_logs/selftest/$(DESIGN)_func.sdc))) -eq 1; \
+    lines=$$(wc -l < $(1)/handoff/$(DESIGN)_func.sdc); \
+    test $$(wc -l < $(1)/handoff_logs/selftest/$(DESIGN)_func.sdc) -eq $$((lines - 1)); \
     if $(SDC_CHECK) --build $(1) --spef $(2) --written $(1)/handoff_logs/selftest --logs $(1)/handoff_logs/selftest \
         --report $(1)/handoff_logs/selftest/sdc_check.txt --modes func --corners slow $(3) > /dev/null; then \
         echo "error: the SDC check accepts a file without the output delay of kp_valid"; exit 1; fi; \

@@ -193,6 +193,53 @@ Figure                                    slow           typical        fast
 
 The die's bounding box in that database is 3033.12 x 2029.86 um.
 
+Constraints
+-----------
+
+The constraints of both modes are handed off as SDC files written out resolved, because ``constraints/func.sdc`` and
+``constraints/shift.sdc`` source the sign-off command's SDC helper, which the chip team does not have. The helper
+places every port delay against the register whose clock arrival is nearest the mean arrival of its clock, by
+``-reference_pin``, and only once the clock tree is built. ``make handoff-sdc`` reads ``final.odb`` with the Liberty
+views and the SPEF of one corner, reads the mode's SDC with the tree marked as built, and writes it with
+``write_sdc``. Each file holds plain SDC commands only, with the clocks propagated and each reference register named.
+
+The sign-off times every corner in a session of its own, so it chooses the reference register anew at each corner.
+On the frozen database of r33 that is a different register at every corner, and on ``clk`` the register of one
+corner lies 9 to 28 ps off the mean arrival of another. One file is therefore written for each mode and corner into
+``build/dundalk_kpr/handoff/``, ``dundalk_kpr_func.sdc`` and ``dundalk_kpr_shift.sdc`` for the slow corner and the
+same names with ``_typ`` and ``_fast`` for the other two. They differ only in the reference registers.
+``make handoff-sdc-eco`` writes the ECO database's files into ``build/dundalk_kpr_eco/handoff/`` with the updated
+cell libraries and the ECO's SPEF.
+
+``scripts/check_sdc.py`` times every written file and the source constraints in plain OpenSTA, one session for each
+file, mode and corner. A session reads the Liberty views and the SPEF of the corner that the timing models use, and
+``final.v``. The check compares the worst setup and hold slack, the worst setup and hold slack at every port bit, and
+the number of constrained endpoints. It fails when a written file contains a ``source`` command, when reading it
+prints a warning or an error, when a figure is missing or differs by more than 1 ps, or when a session ends with an
+error or prints a line that the check does not expect. Its report and the session logs are in ``handoff_logs/``.
+Each target also runs a selftest, in which a copy of the slow corner's ``func`` file without the setup output delay
+of ``kp_valid`` must fail with that port named.
+
+Note that in plain OpenSTA the helper counts the ten SRAM clock pins among the registers, because it finds macros only
+through OpenDB. On the frozen database of r33 this moves the mean arrival of ``clk`` 0.85 ps earlier at the slow
+corner, and another register is chosen, so the source constraints in OpenSTA differ from the written files by up to
+0.91 ps at a port. The written files come from OpenROAD, as the sign-off's timing does, and their worst slack agrees
+with the sign-off's to 0.1 ps in every mode and at every corner of both databases.
+
+The worst slack of the written files, from ``make handoff-sdc`` and ``make handoff-sdc-eco`` on the databases of r33,
+in ns:
+
+=====  =======  ============  ===========  ==========  =========
+Mode   Corner   Setup frozen  Hold frozen  Setup ECO   Hold ECO
+=====  =======  ============  ===========  ==========  =========
+func   slow     +0.248        +0.079       +0.173      +0.079
+func   typ      +1.705        +0.080       +1.659      +0.068
+func   fast     +2.514        +0.050       +2.480      +0.035
+shift  slow     +22.936       +0.079       +22.699     +0.079
+shift  typ      +25.635       +0.080       +25.504     +0.068
+shift  fast     +27.157       +0.050       +27.085     +0.035
+=====  =======  ============  ===========  ==========  =========
+
 Check
 -----
 

@@ -1,6 +1,3 @@
-#!/usr/bin/env python3
-"""Times the written hand-off SDC and the source constraints in plain OpenSTA and compares the figures."""
-
 import argparse
 import os
 import re

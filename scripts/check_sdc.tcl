@@ -50,7 +50,9 @@ puts "setup [figure [worst_slack -max]]"
 puts "hold [figure [worst_slack -min]]"
 foreach port [get_ports *] {
     set direction [get_property $port direction]
-    puts "port [get_full_name $port] $direction [figure [get_property $port slack_max]] [figure [get_property $port slack_min]]"
+    set setup [figure [get_property $port slack_max]]
+    set hold [figure [get_property $port slack_min]]
+    puts "port [get_full_name $port] $direction $setup $hold"
 }
 set constrained 0
 foreach pin [sta::endpoints] {
