@@ -101,8 +101,9 @@ def check(options, errors, notes):
     package = options.package
     models = [f"{design}_{corner}.lib" for corner in CORNERS]
     parasitics = [f"{design}_{corner}.spef" for corner in CORNERS]
-    files = [f"{design}.gds", f"{design}.lef", *models, f"{design}.v", *parasitics, f"{design}_func.sdc",
-             f"{design}_shift.sdc", f"{design}_output_hold.txt", f"{design}_scan_chains.txt"]
+    constraints = [f"{design}_{mode}{suffix}.sdc" for mode in ("func", "shift") for suffix in ("", "_typ", "_fast")]
+    files = [f"{design}.gds", f"{design}.lef", *models, f"{design}.v", *parasitics, *constraints,
+             f"{design}_output_hold.txt", f"{design}_scan_chains.txt"]
 
     # contents of the folder
     present = set(os.listdir(package))
