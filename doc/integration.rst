@@ -142,8 +142,12 @@ File                             Contents
 ``dundalk_kpr_typ.spef``,        copies of ``8_route.slow.spef``, ``8_route.spef`` and
 ``dundalk_kpr_fast.spef``        ``8_route.fast.spef`` (ECO: ``final.slow.spef``, ``final.spef`` and
                                  ``final.fast.spef``)
-``dundalk_kpr_func.sdc``,        the block's constraints for the modes ``func`` and ``shift``, written by
-``dundalk_kpr_shift.sdc``        ``make handoff-sdc`` (ECO: ``make handoff-sdc-eco``)
+``dundalk_kpr_func.sdc``,        the block's constraints for the modes ``func`` and ``shift`` at the slow
+``dundalk_kpr_shift.sdc``        corner, written by ``make handoff-sdc`` (ECO: ``make handoff-sdc-eco``)
+``dundalk_kpr_func_typ.sdc``,    the same constraints at the typical and the fast corner, which differ
+``dundalk_kpr_func_fast.sdc``,   only in the reference registers of the port delays (see Constraints)
+``dundalk_kpr_shift_typ.sdc``,
+``dundalk_kpr_shift_fast.sdc``
 ``dundalk_kpr_output_hold.txt``  hold figures of the outputs, which the timing models do not give, written
                                  by ``make output-spread`` (ECO: ``make output-spread-eco``)
 ``dundalk_kpr_scan_chains.txt``  the eight scan chains in shift order, traced in the database
@@ -234,8 +238,9 @@ The model is derived from the functional constraints with the clock tree propaga
 constraints is left out, because the model would add its delay on ``clk`` to every arc. A model contains the setup and
 hold times of every input against ``clk`` or ``hclk``, the clock-to-output delay of every output as a table over its
 load, and the minimum and maximum insertion delay of ``clk`` and ``hclk``. The arcs start at the clock ports, so the
-clock-to-output delays include the block's insertion delay. The port delays, the output load and the 5% derate of the
-block's constraints are not in the models, and the chip applies its own. The supply ports are not in the models, as
+clock-to-output delays include the block's insertion delay. The port delays and the 5% derate of the block's
+constraints are not in the models, and the chip applies its own. The 15 fF output load of the constraints is in the
+arcs once too much, as the next paragraphs show, so the arcs are late by about 15 ps at the fast corner. The supply ports are not in the models, as
 in the kit's cell libraries.
 
 Note that a clock-to-output arc gives the latest arrival at its corner, so a hold check at the chip against the fast
