@@ -354,6 +354,37 @@ for {set round 1} {1} {incr round} {
 }
 check_antennas -report_file $eco/antennas.rpt
 
+# start cells with a new master
+# the swaps and delay-cell conversions are counted by change, and every other resize is listed by name for the
+# frozen check's exceptions
+set converted [dict create]
+set resized {}
+set removed 0
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+        continue
+    }
+    set final_master [[$inst getMaster] getName]
+    if {$final_master eq $master} continue
+    if {[dict exists $replacements $master] && [dict get $replacements $master] eq $final_master} {
+        dict incr converted "$master to $final_master"
+    } else {
+        lappend resized $name
+    }
+}
+set resized [lsort $resized]
+set stream [open $eco/resized.txt w]
+foreach name $resized {
+    puts $stream $name
+}
+close $stream
+dict for {change count} $converted {
+    puts "eco swapped $count start cells $change in the final database"
+}
+puts "eco removed $removed start cells and resized [llength $resized] others: [join $resized]"
+
 # routed timing under the updated kit
 kpr_extract $eco final
 report_slack $eco/slack_eco.txt
