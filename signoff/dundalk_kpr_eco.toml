@@ -33,5 +33,5 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/dundalk_kpr/final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order", "placement"]
-except = ["*$_*", "_*_", "hold*"]
-reason = "the ECO swaps the drive-1 scan flops (register names ending in $_ and the flop type) for their drive-2 twins, one site wider, turns the hold delay cells into sg13g2_buf_2 with new hold buffers beside them (hold), and its repair resizes synthesized gates (_N_). On the r31 database it left the fanout, port and placement buffers as they were and needed no clock buffer beside a slow sink. Legalization moves only these cells, and macros, ports and every other cell stay in place."
+except = ["*$_*_", "hold*", "_45553_", "_57852_"]
+reason = "the ECO swaps the drive-1 scan flops for their drive-2 twins, one site wider (registers, whose names hold $_ and the flop type and end in _), turns the hold delay cells into sg13g2_buf_2 and adds hold buffers beside them (hold), and its repair rounds resize a few gates, which it lists in resized.txt. The gates of that list that legalization moved are named here (two on r33), and a gate resized in place (place25420 on r33) needs no entry. Legalization moves only these cells. The register pattern also covers 95 scan flops that were drive-2 in the frozen design and stay as they are, and leaves out the tie cells of the registers, whose names end in a number. Macros, ports and every other cell stay in place."
