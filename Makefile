@@ -309,7 +309,7 @@ $(KIT_UPDATE_DIR)/kit.inputs: eco/kit_update.py FORCE
 $(KIT_UPDATE_DIR)/banned.txt: $(KIT_UPDATE_DIR)/kit.inputs
 	$(PYTHON_EXE) eco/kit_update.py $(KIT_UPDATE_DIR)
 
-$(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/eco.tcl eco/check_banned.tcl \
+$(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/eco.tcl eco/check_banned.tcl eco/frozen_except.tcl \
     flow/config.tcl flow/corners.tcl flow/clock_sinks.tcl flow/macro_pins.tcl flow/stream.py flow/picture.py \
     constraints/flow.sdc constraints/func.sdc FORCE
 	@mkdir -p $(ECO_DIR)

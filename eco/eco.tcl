@@ -61,8 +61,10 @@ proc net_pins {net} {
 }
 set block [ord::get_db_block]
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 set connections [dict create]
 foreach net [$block getNets] {
@@ -384,6 +386,7 @@ dict for {change count} $converted {
     puts "eco swapped $count start cells $change in the final database"
 }
 puts "eco removed $removed start cells and resized [llength $resized] others: [join $resized]"
+source eco/frozen_except.tcl
 
 # routed timing under the updated kit
 kpr_extract $eco final

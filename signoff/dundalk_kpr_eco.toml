@@ -1,4 +1,6 @@
-include = ["signoff/dundalk_kpr.limits.toml", "signoff/dundalk_kpr.feeds.toml", "signoff/dundalk_kpr.common.toml"]
+# the frozen check's exceptions are written by the ECO from its final database (eco/frozen_except.tcl)
+include = ["signoff/dundalk_kpr.limits.toml", "signoff/dundalk_kpr.feeds.toml", "signoff/dundalk_kpr.common.toml",
+    "build/dundalk_kpr_eco/frozen_except.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,5 +35,4 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/dundalk_kpr/final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order", "placement"]
-except = ["*$_*_", "hold*", "_45553_", "_57852_"]
-reason = "the ECO swaps the drive-1 scan flops for their drive-2 twins, one site wider (registers, whose names hold $_ and the flop type and end in _), turns the hold delay cells into sg13g2_buf_2 and adds hold buffers beside them (hold), and its repair rounds resize a few gates, which it lists in resized.txt. The gates of that list that legalization moved are named here (two on r33), and a gate resized in place (place25420 on r33) needs no entry. Legalization moves only these cells. The register pattern also covers 95 scan flops that were drive-2 in the frozen design and stay as they are, and leaves out the tie cells of the registers, whose names end in a number. Macros, ports and every other cell stay in place."
+reason = "the ECO swaps the drive-1 scan flops for their drive-2 twins, one site wider (registers, whose names hold $_ and the flop type and end in _), turns the hold delay cells into sg13g2_buf_2 and adds hold buffers beside them (hold), and its repair rounds may resize a few gates and put buffers beside slow clock sinks (eco_clock_slew_). The ECO writes the list from its final database: the two patterns, each resized gate that legalization moved, and each clock buffer that it added. A gate resized in place needs no entry, and a start cell that moved without a new master is not listed, so it fails the check. The register pattern also covers the 95 scan flops that were drive-2 in the frozen design and stay as they are. Macros, ports and every other cell stay in place."
