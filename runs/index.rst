@@ -400,3 +400,23 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.050 fast (frozen), +0.040 fast (ECO)
      - not measured
      - not measured
+   * - :doc:`eco_frozen_list`
+     - fe5a114 (databases of r33), ``signoff run --only frozen``
+     - frozen exceptions of the ECO narrowed to the cells it changes; the ECO rerun gives r33's netlist and DEF
+     - 42,108
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - :doc:`r34_release`
+     - 7e1442a
+     - release run, ``make signoff SIGNOFF_FLAGS=--release``; frozen passes, the ECO fails frozen on an added clock buffer
+     - 42,108
+     - 1,165,913 cell area (sign-off)
+     - +0.248 (ECO +0.207)
+     - 0
+     - +0.050 (ECO +0.032)
+     - 0
+     - 0 (kit deck)

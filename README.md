@@ -14,8 +14,12 @@ Routed block of run r33, drawn by `flow/overview.py` (`make overview`): SRAMs in
 in grey, and pins (drawn enlarged) of the clocks, tile and candidate ports on the west edge in red, of the keypoint
 port on the notch's inner edges in orange, and of the AHB, test and scan ports on the south edge in green.
 
-Release 1.0 is in preparation. The figures below are those of the signed-off run r31 (commit c609c03) and of its
-clean rebuild r33 (commit 88f96a9), whose netlists and DEFs equal r31's.
+Release 1.0 is not signed off yet. Its first release run, r34 (`make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 7e1442a, `runs/r34_release.rst`), gives `SIGNOFF PASS` for the frozen block and builds and checks
+both hand-off packages, but the ECO database fails the frozen check on one clock buffer that the ECO added and the
+committed exception list did not name. Commit 8ce63b0 lets the ECO write that list, and the release run of 8ce63b0
+is next. The figures below are those of the signed-off run r31 (commit c609c03) and of its clean rebuild r33 (commit
+88f96a9); r34's frozen figures equal them.
 
 ## Targets and results
 
@@ -42,8 +46,9 @@ clean rebuild r33 (commit 88f96a9), whose netlists and DEFs equal r31's.
 
 ## What is closed and what is open
 
-The block is signed off: the sign-off command gives `SIGNOFF PASS` on r31 and on its clean rebuild r33, and on the
-ECO database of the late kit update under the updated kit. The project's own scripts pass on both databases. The
+The frozen block is signed off: the sign-off command gives `SIGNOFF PASS` on r31, on its clean rebuild r33 and, with
+the release bars, on r34. The ECO database of the late kit update passed under the updated kit in r31 to r33, and
+fails the frozen check in r34, as above (`signoff/pending`). The project's own scripts pass on both databases. The
 account of those runs is in `runs/history.rst`, and every run has a record in `runs/`.
 
 Open:
@@ -51,6 +56,10 @@ Open:
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`). The
   chip's fill covers the block, and the filled block must be extracted and timed again at the chip
   (`doc/integration.rst`).
+* The hand-off Liberty models count the 15 fF output load of the constraints twice, so their clock-to-output arcs at
+  the fast corner are 8 to 16 ps late. The hold margins that the integration notes give for the outputs cover it.
+* Rebuilds of the same commit can name three repair buffers on SRAM read-data nets in a different order (r34 against
+  r33), and the ECO's repair then differs a little. The ECO writes the frozen check's exception list for that reason.
 * A shared tie cell stays where global placement put it, so its net averages 202 um of wire.
 * The buffer that the post-route and ECO rounds put beside a cell output over its capacitance limit has not yet had a
   pin to repair.
