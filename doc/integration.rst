@@ -106,7 +106,7 @@ r31's GDS by ``make drc-extra``, fail on every layer: over the bounding box, Act
 Metal1 20.57%, Metal2 13.83%, Metal3 15.90%, Metal4 14.77% and Metal5 4.33% (35% each), TopMetal1 12.63% and TopMetal2
 0% (25% each), and the 800 um windows fail too (``runs/r31_extra_decks.rst``). The chip's fill covers the block's area
 on every layer, the notch included. The block was extracted and signed off without fill: its setup slack at the slow
-corner, +0.248 ns on the frozen database and +0.173 ns on the ECO database, leaves out the fill's coupling
+corner, +0.248 ns on the frozen database and +0.207 ns on the ECO database of r35, leaves out the fill's coupling
 capacitance, so the filled block is extracted and timed again at the chip. The kit's extra DRC rules, which the
 sign-off configuration leaves out at this size, pass on the same GDS and on the ECO's.
 
@@ -120,12 +120,12 @@ checks it. ``make handoff-eco`` builds the package of the ECO database, which ca
 ``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's extraction, and checks it in the same
 way. ``make signoff RUN=<name>`` or ``make handoff RUN=<name>`` gives the package a run name. The logs, the run-time
 SDC copies of the timing models and the check reports are written to ``handoff_logs/`` beside the package folder, so
-that the folder holds nothing but the package. Both databases of run r31 are signed off, the ECO database under
-the updated kit.
+that the folder holds nothing but the package. Both databases of the release run r35 are signed off with the release
+bars, the ECO database under the updated kit, and both packages of that run pass their check.
 
-The late kit update costs the block 0.075 ns of setup slack at the slow corner. The sign-off reads +0.248 ns on the
-frozen database and +0.173 ns on the ECO database under the updated kit. Hold slack at the fast corner goes from
-+0.050 ns to +0.035 ns (``runs/r31_eco_kit_update.rst``).
+The late kit update costs the block 0.041 ns of setup slack at the slow corner in r35. The sign-off reads +0.248 ns
+on the frozen database and +0.207 ns on the ECO database under the updated kit. Hold slack at the fast corner goes
+from +0.050 ns to +0.032 ns (``runs/r35_release.rst``).
 
 ===============================  ======================================================================
 File                             Contents
@@ -158,7 +158,7 @@ File                             Contents
 Manifest
 --------
 
-``MANIFEST.txt`` is written after every other file of the package. Its header gives the run name (``run r33``),
+``MANIFEST.txt`` is written after every other file of the package. Its header gives the run name (``run r35``),
 which is ``unnamed`` when the make variable ``RUN`` is not set, and the commit of the checkout that built the package
 (``commit`` and the 40-digit id). The word ``modified`` follows the id when tracked files of the checkout differ from
 that commit. Files that git does not track, such as the build folder, do not count. A ``database`` line names the
@@ -188,7 +188,7 @@ netlist, without the backslash that escapes them there. For example::
     0 u_test.u_gradient_s.sum_q[21]$_DFF_P_ sg13g2_sdfrbpq_1
     1 u_test.u_gradient_s.carry_q[22]$_DFF_P_ sg13g2_sdfrbpq_1
 
-The chains of run r33 trace cleanly in both databases, with the same flops in the same order:
+The chains of run r35 trace cleanly in both databases, with the same flops in the same order:
 
 =====  ==============  ===============  =====  ======
 Chain  Scan input      Scan output      Clock  Flops
@@ -203,7 +203,7 @@ Chain  Scan input      Scan output      Clock  Flops
 7      ``scan_in[7]``  ``scan_out[7]``  hclk   163
 =====  ==============  ===============  =====  ======
 
-The 8,503 flops of run r33 are 8,408 ``sg13g2_sdfrbpq_1`` and 95 ``sg13g2_sdfrbpq_2`` in the frozen netlist, and all
+The 8,503 flops of run r35 are 8,408 ``sg13g2_sdfrbpq_1`` and 95 ``sg13g2_sdfrbpq_2`` in the frozen netlist, and all
 are ``sg13g2_sdfrbpq_2`` in the ECO netlist.
 
 LEF abstract
@@ -262,7 +262,7 @@ then adds the load from its table. The margin of a group is the largest differen
 arrival, rounded up to the next 10 ps. With the sign-off's derate and input driver the spread is about 0.2 ns on the
 ``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
 
-The figures are from run r33, in ps, at the fast corner and 15 fF.
+The figures are from run r35, in ps, at the fast corner and 15 fF. Those of the frozen database equal r33's.
 
 ====================================  =====  ======  ===========  ======  ============
 Frozen database                       Mode   Spread  Arc above    Margin  Spread with
@@ -280,12 +280,12 @@ Frozen database                       Mode   Spread  Arc above    Margin  Spread
 ECO database                          Mode   Spread  Arc above    Margin  Spread with
                                                      latest               derate
 ====================================  =====  ======  ===========  ======  ============
-``tile_ready``                        func   0.0     13.6         20      196.3
-``cand_ready``                        func   0.1     15.2         20      202.3
-``kp_valid``, ``kp_data``             func   0.1     13.7         20      195.8
-``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.1         20      61.0
-``scan_out``                          shift  0.1     8.1          10      205.1
-``scan_out``                          func   0.1     8.2          10      205.1
+``tile_ready``                        func   0.0     13.3         20      192.0
+``cand_ready``                        func   0.0     15.3         20      203.3
+``kp_valid``, ``kp_data``             func   0.1     13.8         20      196.4
+``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.1         20      60.9
+``scan_out``                          shift  0.1     8.2          10      205.4
+``scan_out``                          func   0.1     8.2          10      205.4
 ====================================  =====  ======  ===========  ======  ============
 
 The figures below are from the hand-off views of run r31, at 15 fF on the output and for a rising clock and output.
@@ -310,7 +310,7 @@ views and the SPEF of one corner, reads the mode's SDC with the tree marked as b
 ``write_sdc``. Each file holds plain SDC commands only, with the clocks propagated and each reference register named.
 
 The sign-off times every corner in a session of its own, so it chooses the reference register anew at each corner.
-On the frozen database of r33 that is a different register at every corner, and on ``clk`` the register of one
+On the frozen database of r33 and r35 that is a different register at every corner, and on ``clk`` the register of one
 corner lies 9 to 28 ps off the mean arrival of another. One file is therefore written for each mode and corner into
 ``build/dundalk_kpr/handoff/``, ``dundalk_kpr_func.sdc`` and ``dundalk_kpr_shift.sdc`` for the slow corner and the
 same names with ``_typ`` and ``_fast`` for the other two. They differ only in the reference registers.
@@ -327,23 +327,23 @@ Each target also runs a selftest, in which a copy of the slow corner's ``func`` 
 of ``kp_valid`` must fail with that port named.
 
 Note that in plain OpenSTA the helper counts the ten SRAM clock pins among the registers, because it finds macros only
-through OpenDB. On the frozen database of r33 this moves the mean arrival of ``clk`` 0.85 ps earlier at the slow
+through OpenDB. On the frozen database of r33 and r35 this moves the mean arrival of ``clk`` 0.85 ps earlier at the slow
 corner, and another register is chosen, so the source constraints in OpenSTA differ from the written files by up to
 0.91 ps at a port. The written files come from OpenROAD, as the sign-off's timing does, and their worst slack agrees
 with the sign-off's to 0.1 ps in every mode and at every corner of both databases.
 
-The worst slack of the written files, from ``make handoff-sdc`` and ``make handoff-sdc-eco`` on the databases of r33,
+The worst slack of the written files, from ``make handoff-sdc`` and ``make handoff-sdc-eco`` on the databases of r35,
 in ns:
 
 =====  =======  ============  ===========  ==========  =========
 Mode   Corner   Setup frozen  Hold frozen  Setup ECO   Hold ECO
 =====  =======  ============  ===========  ==========  =========
-func   slow     +0.248        +0.079       +0.173      +0.079
-func   typ      +1.705        +0.080       +1.659      +0.068
-func   fast     +2.514        +0.050       +2.480      +0.035
-shift  slow     +22.936       +0.079       +22.699     +0.079
-shift  typ      +25.635       +0.080       +25.504     +0.068
-shift  fast     +27.157       +0.050       +27.085     +0.035
+func   slow     +0.248        +0.079       +0.207      +0.080
+func   typ      +1.705        +0.080       +1.678      +0.063
+func   fast     +2.514        +0.050       +2.489      +0.032
+shift  slow     +22.936       +0.079       +22.689     +0.080
+shift  typ      +25.635       +0.080       +25.499     +0.063
+shift  fast     +27.157       +0.050       +27.082     +0.032
 =====  =======  ============  ===========  ==========  =========
 
 Check

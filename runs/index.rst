@@ -420,3 +420,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.050 (ECO +0.032)
      - 0
      - 0 (kit deck)
+   * - :doc:`r35_release`
+     - 8ce63b0
+     - release 1.0, ``make signoff SIGNOFF_FLAGS=--release``; both configurations pass, both packages pass their check
+     - 42,108
+     - 1,165,913 cell area (sign-off)
+     - +0.248 (ECO +0.207)
+     - 0
+     - +0.050 (ECO +0.032)
+     - 0
+     - 0 (kit deck)
