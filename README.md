@@ -56,7 +56,7 @@ Open:
   chip's fill covers the block, and the filled block must be extracted and timed again at the chip
   (`doc/integration.rst`).
 * The hand-off Liberty models count the 15 fF output load of the constraints twice, so their clock-to-output arcs at
-  the fast corner are 8 to 16 ps late. The hold margins that the integration notes give for the outputs cover it.
+  the fast corner are 5 to 16 ps late. The hold margins that the integration notes give for the outputs cover it.
 * Rebuilds can name three repair buffers on SRAM read-data nets in a different order (r34 and r35 against r33), and
   the ECO's repair then differs a little. The ECO writes the frozen check's exception list for that reason.
 * A shared tie cell stays where global placement put it, so its net averages 202 um of wire.
