@@ -759,16 +759,99 @@ The keypoint pins sit on both inner edges of the notch close to the re-entrant c
 Clock tree
 ==========
 
-``clk`` enters on the west edge and drives the hub, the two bands and the five channels. The macro clock pins are
-taken from an upper level of the tree so that they lead the bank slices by about 0.7 ns at the slow corner. A read
-launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 = 2.08 ns for
-the wire to the landing register and its setup, against 1.38 ns without the lead. At the macro inputs the lead
-reduces the hold requirement seen from the slice flops to 0.15 ns on the address and 0.35 ns on the data, so each
-of the 760 macro inputs needs at most one hold buffer. The address and write-data paths give up the 0.7 ns and
-still have more than 6 ns, because they are short wires inside the channel.
+Both clocks are built by the flow's own script, level by level from the registers up. The stock tree builder gave
+each clock gate a tree of its own shape and then balanced the gates against each other with delay buffers, which
+left release 1.0 with 3,143 clock buffers, up to 29 stages and 4.36 ns of insertion delay for 8,340 registers
+(run r35). In the revised tree every register of a clock passes the same kinds of stage in the same order, and
+each buffer is sized for its own load.
 
-Clock gates (``kpr_clock_gate``) are placed beside the register banks they drive and the tree is balanced through
-them. ``hclk`` enters on the south edge and has a small tree of its own for the AHB slave. The skew at the port
+``clk`` enters on the west edge at y = 428 um. Repeaters every 500 um run straight from the pin to the root, which
+stands at the centre of the loads of the upper levels in the hub. Below the root the levels are:
+
+==========  ===========================================  ===============  ===================================
+Level       Count                                        Loads            Placement
+==========  ===========================================  ===============  ===================================
+trunk       3 on ``clk``, 1 on ``hclk``                  1                on the line from the pin to the root
+upper       3 levels on ``clk``, 1 on ``hclk``           at most 7        centre of the loads
+gate        one clock gate (``sg13g2_slgcp_1``)          driver or middle centre of its registers
+driver      1 for each gate with more than one middle    middles          beside the gate
+middle      1 for each 8 leaves                          at most 8        centre of the loads
+leaf        1 for each 8 registers                       at most 8        centre of the loads
+==========  ===========================================  ===============  ===================================
+
+Registers without a clock gate (503 on ``clk``, 82 on ``hclk``) get leaves and middles in the same way and, in
+place of the gate, one buffer for each middle, so that they pass as many stages as the gated registers. Loads are
+grouped by halving their set along the longer side of its bounding box until each part holds at most the fanout,
+which keeps every group compact and about equally full.
+
+Sizes
+-----
+
+The standard-cell library limits every output, clock nets included, to a fanout of 8. Two levels of eight below a
+gate serve 64 registers and three serve 512, and the largest gate drives 251 (``u_solver.u_gate_c22``). The 8,503
+registers need at least 1,063 leaves, and the 171 gates at least 171 middles, so the tree holds about 1,500
+buffers against 3,143 in release 1.0. The upper levels take at most seven loads, which costs a few buffers and
+leaves a free load on each of their nets.
+
+Each buffer is sized for the capacitance that it drives, its loads' input pins plus the wire, estimated at the
+platform's 0.145 fF/um over the half perimeter of the net:
+
+==================  ==================  ============
+Cell                Input capacitance   Load up to
+==================  ==================  ============
+``sg13g2_buf_2``    2.5 fF              15 fF
+``sg13g2_buf_4``    3.6 fF              40 fF
+``sg13g2_buf_8``    8.2 fF              90 fF
+``sg13g2_buf_16``   16.2 fF             any
+==================  ==================  ============
+
+These limits hold the ratio of load to input capacitance at 6 to 11 in every stage, so that a short net and one
+that crosses a channel have similar stage delays. A leaf with eight flops (8 x 2.79 fF and about 60 um of wire,
+31 fF) takes a ``sg13g2_buf_4``. A trunk step of 500 um is 72 fF of wire, which a ``sg13g2_buf_8`` drives.
+
+From the pin a gated ``clk`` register passes three trunk repeaters, three upper levels, the gate, the driver where
+there is one, a middle and a leaf. At about 0.2 ns a stage at the slow corner this plans the insertion delay at
+2.0 to 2.6 ns, against 4.36 ns in release 1.0.
+
+Balance
+-------
+
+The upper levels reach the hub before the arms, because the root stands in the hub. Each buffer of the second
+upper level whose registers arrive at least 0.1 ns before those of the latest one gets that many
+``sg13g2_buf_4`` in series at its input, in two passes, which lines the branches of ``clk`` up to within a stage.
+A gate without a driver is one stage quicker than a gate with one. The rest of the spread comes from gates whose
+registers lie far apart (up to 1.4 mm for the write data of bank 3), whose middles and drivers drive long nets.
+
+Macro clocks
+------------
+
+The macro clock pins are fed by branches of their own, so that each can lead its bank slice by 0.7 ns at the slow
+corner. A branch starts with a ``sg13g2_buf_4`` beside the last or the second-to-last trunk repeater, whichever is
+nearer the macro, and runs straight to a ``sg13g2_buf_8`` beside the pin with a ``sg13g2_buf_4`` every 500 um. A
+branch that arrives too late with these takes ``sg13g2_buf_16`` repeaters. ``sg13g2_buf_2`` in series beside the
+pin then bring it to 0.7 ns before the mean of its bank slice within 50 ps at the clock tree stage. The trunk sees
+one small input for each branch, and the upper levels none.
+
+A read launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 =
+2.08 ns for the wire to the landing register and its setup, against 1.38 ns without the lead. At the macro inputs
+the lead reduces the hold requirement seen from the slice flops to 0.15 ns on the address and 0.35 ns on the data,
+so each of the 760 macro inputs needs at most one hold buffer. The address and write-data paths give up the 0.7 ns
+and still have more than 6 ns, because they are short wires inside the channel.
+
+Clock gates and scan chains
+---------------------------
+
+A clock gate is moved to the centre of its registers before its tree is built. Its enable comes from a register of
+the same clock and must reach the gate's latch before the gate's clock rises, one gate tree (0.6 to 1.2 ns) ahead
+of the launching register's clock. The enable therefore has at least 8.333 - 0.25 - 1.2 = 6.9 ns.
+
+The scan chains are ordered by position with a penalty of 100 um on each step between registers of different clock
+gates, so that a chain keeps to one gate tree where it can. On the placement of release 1.0 this cut the steps
+between gate trees from 3,806 to 684 and lengthened the scan wire from 138 to 198 mm (run r37). A shift path
+between two gate trees sees their difference in delay as skew, which hold repair covers at the fast corner.
+
+``hclk`` enters on the south edge and has one upper level. It drives four gates of the AHB slave (read data, edge
+and contrast thresholds, and the push register's hold word) and 82 ungated registers. The skew at the port
 registers, the insertion delay and the macro clock lead are measured on the routed database.
 
 
