@@ -372,67 +372,92 @@ signoff-eco: $(ECO_DIR)/final.gds
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
 
-# hold margins for the chip at the block's outputs
-# the spread of the arrivals at every output at the fast corner, one OpenROAD session a mode, against the
-# clock-to-output arcs of the fast model; the report goes into the hand-off package
+# model arcs and hold margins at the block's outputs
+# the arrivals at every output, one OpenROAD session a mode and corner: mode func at every corner against the
+# clock-to-output arcs of that corner's model, and both modes at the fast corner for the chip's hold margins; the
+# report goes into the hand-off package
 .PHONY: output-spread output-spread-eco output-spread-selftest
 OUTPUT_SPREAD := $(OPENROAD) scripts/report_output_spread.tcl
 OUTPUT_HOLD := $(PYTHON_EXE) scripts/output_hold.py
-OUTPUT_HOLD_CASES := tests/cases/output_hold
-SPREAD_MODES := func shift
+OUTPUT_HOLD_CASES := tests/cases/model_arcs
+SPREAD_SESSIONS := func:slow func:typ func:fast shift:fast
+HANDOFF_MODELS := $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+ECO_HANDOFF_MODELS := $(foreach corner,slow typ fast,$(ECO_HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 
-output-spread: output-spread-selftest $(HANDOFF_DIR)/$(DESIGN)_fast.lib
-	@mkdir -p $(HANDOFF_LOGS)
-	for mode in $(SPREAD_MODES); do \
-	    SPREAD_DIR=$(HANDOFF_LOGS) SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(HANDOFF_LOGS)/output_spread_$$mode.log; \
-	done
-	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(HANDOFF_LOGS)/output_arrivals_$(mode).txt) \
-	    --model $(HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
-	    --target "make output-spread" | tee $(HANDOFF_LOGS)/output_hold.log
+# arguments: build folder, log folder, package folder, environment of the kit, target named in the report
+output_spread = \
+    mkdir -p $(2); \
+    for session in $(SPREAD_SESSIONS); do \
+        mode=$${session%:*}; corner=$${session\#*:}; \
+        BUILD_DIR=$(1) SPREAD_DIR=$(2) SPREAD_MODE=$$mode SPREAD_CORNER=$$corner $(4) $(OUTPUT_SPREAD) \
+            | tee $(2)/output_spread_$${mode}_$$corner.log; \
+    done; \
+    $(OUTPUT_HOLD) $(foreach session,$(SPREAD_SESSIONS),--arrivals $(2)/output_arrivals_$(subst :,_,$(session)).txt) \
+        $(foreach corner,slow typ fast,--model $(corner)=$(3)/$(DESIGN)_$(corner).lib) \
+        --out $(3)/$(DESIGN)_output_hold.txt --target "$(5)" | tee $(2)/output_hold.log
 
-output-spread-eco: output-spread-selftest $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib
-	@mkdir -p $(ECO_HANDOFF_LOGS)
-	for mode in $(SPREAD_MODES); do \
-	    BUILD_DIR=$(ECO_DIR) SPREAD_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final \
-	        SPREAD_MODE=$$mode $(OUTPUT_SPREAD) | tee $(ECO_HANDOFF_LOGS)/output_spread_$$mode.log; \
-	done
-	$(OUTPUT_HOLD) $(foreach mode,$(SPREAD_MODES),--arrivals $(ECO_HANDOFF_LOGS)/output_arrivals_$(mode).txt) \
-	    --model $(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib --out $(ECO_HANDOFF_DIR)/$(DESIGN)_output_hold.txt \
-	    --target "make output-spread-eco" | tee $(ECO_HANDOFF_LOGS)/output_hold.log
+output-spread: output-spread-selftest $(HANDOFF_MODELS)
+	$(call output_spread,$(BUILD_DIR),$(HANDOFF_LOGS),$(HANDOFF_DIR),,make output-spread)
 
-# the ECO's fast model, keyed to its inputs; handoff-eco writes it again with the other views
-$(ECO_HANDOFF_LOGS)/fast.inputs: $(ECO_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt flow/config.tcl flow/handoff.tcl \
+output-spread-eco: output-spread-selftest $(ECO_HANDOFF_MODELS)
+	$(call output_spread,$(ECO_DIR),$(ECO_HANDOFF_LOGS),$(ECO_HANDOFF_DIR),HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) \
+	    HANDOFF_SPEF=final,make output-spread-eco)
+
+# the ECO's models, keyed to their inputs; handoff-eco writes them again with the LEF view
+$(ECO_HANDOFF_LOGS)/%.inputs: $(ECO_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt flow/config.tcl flow/handoff.tcl \
     constraints/func.sdc FORCE
 	@mkdir -p $(ECO_HANDOFF_LOGS)
 	@{ sha256sum $(filter-out FORCE,$^) $(ECO_DIR)/final.odb; openroad -version; } > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-$(ECO_HANDOFF_DIR)/$(DESIGN)_fast.lib: $(ECO_HANDOFF_LOGS)/fast.inputs
+$(ECO_HANDOFF_MODELS): $(ECO_HANDOFF_DIR)/$(DESIGN)_%.lib: $(ECO_HANDOFF_LOGS)/%.inputs
 	@mkdir -p $(ECO_HANDOFF_DIR)
-	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LOG_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_VIEW=fast \
-	    HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl | tee $(ECO_HANDOFF_LOGS)/fast.log
+	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LOG_DIR=$(ECO_HANDOFF_LOGS) HANDOFF_VIEW=$* \
+	    HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR) HANDOFF_SPEF=final $(OPENROAD) flow/handoff.tcl | tee $(ECO_HANDOFF_LOGS)/$*.log
 
-# the report must come from the small case and be refused for a group that matches no port, a line that is not
-# read and a model with the slow corner's delays
+# the check must pass on the small case and refuse, each for its own reason: the models written before the arcs were
+# set to the port arrivals (r35) at every corner, the slow model given as the fast one, a model without the arc of
+# kp_valid, no model of the typical corner, a group that matches no port and a line that is not read
+OUTPUT_HOLD_SELFTEST := $(HANDOFF_LOGS)/output_hold_selftest
+OUTPUT_HOLD_ARRIVALS := $(foreach file,func_slow func_typ func_fast shift_fast,--arrivals $(OUTPUT_HOLD_CASES)/$(file).txt)
+output_hold_models = --model slow=$(OUTPUT_HOLD_CASES)/$(1).lib --model typ=$(OUTPUT_HOLD_CASES)/$(2).lib \
+    --model fast=$(OUTPUT_HOLD_CASES)/$(3).lib
+OUTPUT_HOLD_MODELS := $(call output_hold_models,dundalk_kpr_slow,dundalk_kpr_typ,dundalk_kpr_fast)
+
 output-spread-selftest:
-	@mkdir -p $(HANDOFF_LOGS)
-	$(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
-	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib --out $(HANDOFF_LOGS)/selftest_output_hold.txt
-	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_without_cand_ready.txt \
-	    --arrivals $(OUTPUT_HOLD_CASES)/shift.txt --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
-	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_group.log; then \
-	    echo "error: the report accepts a group that matches no port"; exit 1; fi
-	grep -F "group cand_ready: cand_ready matches no output port" $(HANDOFF_LOGS)/selftest_output_group.log
-	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func_unparsed.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
-	    --model $(OUTPUT_HOLD_CASES)/$(DESIGN)_fast.lib \
-	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_line.log; then \
-	    echo "error: the report accepts an arrival line that it cannot read"; exit 1; fi
-	grep -F "line not read" $(HANDOFF_LOGS)/selftest_output_line.log
-	if $(OUTPUT_HOLD) --arrivals $(OUTPUT_HOLD_CASES)/func.txt --arrivals $(OUTPUT_HOLD_CASES)/shift.txt \
-	    --model $(OUTPUT_HOLD_CASES)/slow_delays.lib \
-	    --out $(HANDOFF_LOGS)/selftest_output_hold.txt > $(HANDOFF_LOGS)/selftest_output_model.log; then \
-	    echo "error: the report accepts a model with the slow corner's delays"; exit 1; fi
-	grep -F "model arcs differ from the latest arrival" $(HANDOFF_LOGS)/selftest_output_model.log
+	rm -rf $(OUTPUT_HOLD_SELFTEST)
+	mkdir -p $(OUTPUT_HOLD_SELFTEST)
+	$(OUTPUT_HOLD) $(OUTPUT_HOLD_ARRIVALS) $(OUTPUT_HOLD_MODELS) --out $(OUTPUT_HOLD_SELFTEST)/good.txt \
+	    > $(OUTPUT_HOLD_SELFTEST)/good.log
+	if $(OUTPUT_HOLD) $(OUTPUT_HOLD_ARRIVALS) $(call output_hold_models,old_slow,old_typ,old_fast) \
+	    --out $(OUTPUT_HOLD_SELFTEST)/old.txt > $(OUTPUT_HOLD_SELFTEST)/old.log; then \
+	    echo "error: the check accepts the models of r35"; exit 1; fi
+	for corner in slow typ fast; do \
+	    grep -Fx "error: $$corner: 18 model arcs differ from the latest arrival by more than 1 ps" \
+	        $(OUTPUT_HOLD_SELFTEST)/old.log; \
+	done
+	if $(OUTPUT_HOLD) $(OUTPUT_HOLD_ARRIVALS) $(call output_hold_models,dundalk_kpr_slow,dundalk_kpr_typ,dundalk_kpr_slow) \
+	    --out $(OUTPUT_HOLD_SELFTEST)/slow_as_fast.txt > $(OUTPUT_HOLD_SELFTEST)/slow_as_fast.log; then \
+	    echo "error: the check accepts the slow model as the fast one"; exit 1; fi
+	grep -Fx "error: fast: 18 model arcs differ from the latest arrival by more than 1 ps" \
+	    $(OUTPUT_HOLD_SELFTEST)/slow_as_fast.log
+	if $(OUTPUT_HOLD) $(OUTPUT_HOLD_ARRIVALS) $(call output_hold_models,dundalk_kpr_slow,dundalk_kpr_typ,missing_arc_fast) \
+	    --out $(OUTPUT_HOLD_SELFTEST)/missing_arc.txt > $(OUTPUT_HOLD_SELFTEST)/missing_arc.log; then \
+	    echo "error: the check accepts a model without the arc of kp_valid"; exit 1; fi
+	grep -Fx "error: fast: the model has no arc from clk ^ to kp_valid" $(OUTPUT_HOLD_SELFTEST)/missing_arc.log
+	if $(OUTPUT_HOLD) $(OUTPUT_HOLD_ARRIVALS) --model slow=$(OUTPUT_HOLD_CASES)/dundalk_kpr_slow.lib \
+	    --model fast=$(OUTPUT_HOLD_CASES)/dundalk_kpr_fast.lib \
+	    --out $(OUTPUT_HOLD_SELFTEST)/missing_corner.txt > $(OUTPUT_HOLD_SELFTEST)/missing_corner.log; then \
+	    echo "error: the check accepts models without the typical corner"; exit 1; fi
+	grep -Fx "error: no model of the typ corner" $(OUTPUT_HOLD_SELFTEST)/missing_corner.log
+	if $(OUTPUT_HOLD) $(subst func_fast.txt,func_fast_without_cand_ready.txt,$(OUTPUT_HOLD_ARRIVALS)) \
+	    $(OUTPUT_HOLD_MODELS) --out $(OUTPUT_HOLD_SELFTEST)/group.txt > $(OUTPUT_HOLD_SELFTEST)/group.log; then \
+	    echo "error: the check accepts a group that matches no port"; exit 1; fi
+	grep -Fx "error: group cand_ready: cand_ready matches no output port in mode func" $(OUTPUT_HOLD_SELFTEST)/group.log
+	if $(OUTPUT_HOLD) $(subst func_fast.txt,func_fast_unparsed.txt,$(OUTPUT_HOLD_ARRIVALS)) \
+	    $(OUTPUT_HOLD_MODELS) --out $(OUTPUT_HOLD_SELFTEST)/line.txt > $(OUTPUT_HOLD_SELFTEST)/line.log; then \
+	    echo "error: the check accepts an arrival line that it cannot read"; exit 1; fi
+	grep -F "line not read" $(OUTPUT_HOLD_SELFTEST)/line.log
 
 # clock tree diagnosis
 # one session a corner; the ECO's summary reads the frozen database's slow corner to tell the delay cells that it kept

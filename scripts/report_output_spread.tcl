@@ -6,23 +6,31 @@ set_thread_count $threads
 file mkdir $work
 read_db $build/final.odb
 
-# fast corner as the fast hand-off view loads it
+# one corner as the hand-off view of that corner loads it
 # one corner a session, because with two corners loaded the arrivals mix their delays
-set libs $fast_libs
+set corner $::env(SPREAD_CORNER)
+switch $corner {
+    slow {set libs $slow_libs}
+    fast {set libs $fast_libs}
+    typ {
+        set libs [lmap lib $slow_libs {string map {slow_1p08V_125C typ_1p20V_25C} $lib}]
+    }
+    default {error "unknown corner $corner"}
+}
 if {[info exists ::env(HANDOFF_KIT_DIR)]} {
     set libs [lmap lib $libs {
         expr {[string match sg13g2_stdcell_* [file tail $lib]] ? "$::env(HANDOFF_KIT_DIR)/[file tail $lib]" : $lib}
     }]
 }
-define_corners fast
+define_corners $corner
 foreach lib $libs {
     if {![file exists $lib]} {
         error "library $lib not found"
     }
-    read_liberty -corner fast $lib
+    read_liberty -corner $corner $lib
 }
 set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "8_route"}]
-set spef_file $build/$spef.fast.spef
+set spef_file [expr {$corner eq "typ" ? "$build/$spef.spef" : "$build/$spef.$corner.spef"}]
 read_spef $spef_file
 
 # mode constraints without the derate and the input driver
@@ -39,7 +47,7 @@ foreach command {set_driving_cell set_timing_derate} {
         error "$constraints has no $command line"
     }
 }
-set sdc $work/output_spread_$mode.sdc
+set sdc $work/output_spread_${mode}_$corner.sdc
 set stream [open $sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines $pattern] \n]
 close $stream
@@ -57,12 +65,13 @@ if {![llength $names]} {
     error "no output ports in $build/final.odb"
 }
 
-set path $work/output_arrivals_$mode.txt
+set path $work/output_arrivals_${mode}_$corner.txt
 set report [open $path w]
 puts $report "database $build/final.odb"
 puts $report "spef $spef_file"
 puts $report "libraries [join $libs { }]"
 puts $report "mode $mode $constraints"
+puts $report "corner $corner"
 foreach clock [all_clocks] {
     set rise [sta::time_sta_ui [$clock time rise]]
     set fall [sta::time_sta_ui [$clock time fall]]
@@ -79,7 +88,7 @@ proc report_arrivals {report view names} {
         }
         puts $report "port $name"
         sta::redirect_string_begin
-        report_arrival -digits 4 $name
+        report_arrival -digits 5 $name
         foreach line [split [string trim [sta::redirect_string_end]] \n] {
             puts $report "  $line"
         }
@@ -94,4 +103,4 @@ foreach line $signoff_lines {
 }
 report_arrivals $report signoff $names
 close $report
-puts "arrivals of [llength $names] output ports in mode $mode written to $path"
+puts "arrivals of [llength $names] output ports in mode $mode at the $corner corner written to $path"

@@ -1,10 +1,10 @@
-library (dundalk_kpr_fast) {
+library (dundalk_kpr_slow) {
   delay_model : table_lookup;
   capacitive_load_unit (1,pF);
   time_unit : "1ns";
   lu_table_template(template_1) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.00100,  0.04680");
+    index_1("0.00100, 0.04680");
   }
   type ("kp_data") {
     base_type : array;
@@ -17,133 +17,69 @@ library (dundalk_kpr_fast) {
     area : 1.0;
     pin("cand_ready") {
       direction : output;
-      capacitance : 0.0025;
+      capacitance : 0.0012;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.97477,2.02721");
+          index_1("0.00100, 0.04680");
+          values("4.69779,4.82812");
         }
         cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.93931,1.98603");
+          index_1("0.00100, 0.04680");
+          values("4.60548,4.71997");
         }
       }
     }
     pin("hrdata[0]") {
       direction : output;
-      capacitance : 0.0025;
+      capacitance : 0.0056;
       timing() {
         related_pin : "hclk";
         timing_type : rising_edge;
         cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.50662,0.55290");
+          index_1("0.00100, 0.04680");
+          values("1.17950,1.28919");
         }
         cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.50692,0.54865");
+          index_1("0.00100, 0.04680");
+          values("1.17650,1.27661");
         }
       }
     }
-    pin("hrdata[1]") {
+    pin("hrdata[16]") {
       direction : output;
-      capacitance : 0.0025;
+      capacitance : 0.0034;
     }
     pin("hreadyout") {
       direction : output;
-      capacitance : 0.0025;
+      capacitance : 0.0024;
       timing() {
         related_pin : "hclk";
         timing_type : rising_edge;
         cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.54397,0.59003");
+          index_1("0.00100, 0.04680");
+          values("1.26060,1.37008");
         }
         cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.54103,0.58258");
+          index_1("0.00100, 0.04680");
+          values("1.25239,1.35239");
         }
       }
     }
     pin("hresp") {
       direction : output;
-      capacitance : 0.0025;
+      capacitance : 0.0048;
       timing() {
         related_pin : "hclk";
         timing_type : rising_edge;
         cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.50731,0.55354");
+          index_1("0.00100, 0.04680");
+          values("1.16288,1.27244");
         }
         cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.50801,0.54971");
-        }
-      }
-    }
-    pin("kp_valid") {
-      direction : output;
-      capacitance : 0.0025;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.91769,1.96952");
-        }
-        cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.88674,1.93296");
-        }
-      }
-    }
-    pin("scan_out[0]") {
-      direction : output;
-      capacitance : 0.0025;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.97106,2.02868");
-        }
-        cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.90874,1.95791");
-        }
-      }
-    }
-    pin("scan_out[1]") {
-      direction : output;
-      capacitance : 0.0025;
-      timing() {
-        related_pin : "hclk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.60461,0.65697");
-        }
-        cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("0.57804,0.62292");
-        }
-      }
-    }
-    pin("tile_ready") {
-      direction : output;
-      capacitance : 0.0025;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.91842,1.97044");
-        }
-        cell_fall(template_1) {
-          index_1("0.00100,  0.04680");
-          values("1.88578,1.93212");
+          index_1("0.00100, 0.04680");
+          values("1.16045,1.26052");
         }
       }
     }
@@ -152,18 +88,82 @@ library (dundalk_kpr_fast) {
       direction : output;
       pin("kp_data[0]") {
         direction : output;
-        capacitance : 0.0025;
+        capacitance : 0.0018;
         timing() {
           related_pin : "clk";
           timing_type : rising_edge;
           cell_rise(template_1) {
-            index_1("0.00100,  0.04680");
-            values("1.80697,1.85408");
+            index_1("0.00100, 0.04680");
+            values("4.18831,4.30102");
           }
           cell_fall(template_1) {
-            index_1("0.00100,  0.04680");
-            values("1.79953,1.84205");
+            index_1("0.00100, 0.04680");
+            values("4.16733,4.26977");
           }
+        }
+      }
+    }
+    pin("kp_valid") {
+      direction : output;
+      capacitance : 0.0029;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100, 0.04680");
+          values("4.59869,4.72785");
+        }
+        cell_fall(template_1) {
+          index_1("0.00100, 0.04680");
+          values("4.51139,4.62497");
+        }
+      }
+    }
+    pin("scan_out[0]") {
+      direction : output;
+      capacitance : 0.0034;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100, 0.09360");
+          values("4.67017,4.81510");
+        }
+        cell_fall(template_1) {
+          index_1("0.00100, 0.09360");
+          values("4.50967,4.63014");
+        }
+      }
+    }
+    pin("scan_out[7]") {
+      direction : output;
+      capacitance : 0.0013;
+      timing() {
+        related_pin : "hclk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100, 0.09360");
+          values("1.46549,1.59080");
+        }
+        cell_fall(template_1) {
+          index_1("0.00100, 0.09360");
+          values("1.38988,1.49847");
+        }
+      }
+    }
+    pin("tile_ready") {
+      direction : output;
+      capacitance : 0.0021;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100, 0.04680");
+          values("4.56744,4.69732");
+        }
+        cell_fall(template_1) {
+          index_1("0.00100, 0.04680");
+          values("4.47782,4.59193");
         }
       }
     }
