@@ -148,8 +148,9 @@ File                             Contents
 ``dundalk_kpr_func_fast.sdc``,   only in the reference registers of the port delays (see Constraints)
 ``dundalk_kpr_shift_typ.sdc``,
 ``dundalk_kpr_shift_fast.sdc``
-``dundalk_kpr_output_hold.txt``  hold figures of the outputs, which the timing models do not give, written
-                                 by ``make output-spread`` (ECO: ``make output-spread-eco``)
+``dundalk_kpr_output_hold.txt``  check of the models' clock-to-output arcs at every corner and hold
+                                 figures of the outputs, written by ``make output-spread`` (ECO:
+                                 ``make output-spread-eco``)
 ``dundalk_kpr_scan_chains.txt``  the eight scan chains in shift order, traced in the database
 ``MANIFEST.txt``                 run, commit and database of the package, and the size and sha256 of
                                  every other file
@@ -234,58 +235,84 @@ The standard-cell views are those of the flow platform, and the SRAM views are t
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` views. The slow and fast SPEF files carry the extracted capacitance scaled by
 1.12 and 0.88.
 
-The model is derived from the functional constraints with the clock tree propagated. The input driver of those
-constraints is left out, because the model would add its delay on ``clk`` to every arc. A model contains the setup and
-hold times of every input against ``clk`` or ``hclk``, the clock-to-output delay of every output as a table over its
-load, and the minimum and maximum insertion delay of ``clk`` and ``hclk``. The arcs start at the clock ports, so the
-clock-to-output delays include the block's insertion delay. The port delays and the 5% derate of the block's
-constraints are not in the models, and the chip applies its own. The 15 fF output load of the constraints is in the
-arcs once too much, as the next paragraphs show, so the arcs are late by about 15 ps at the fast corner. The supply ports are not in the models, as
-in the kit's cell libraries.
+The model is derived from the functional constraints with the clock tree propagated. The input driver and the 5%
+derate of those constraints are left out, because the model would add the driver's delay on ``clk`` to every arc and
+the chip applies its own derate. The port delays are not in the models either. A model contains the setup and hold
+times of every input against ``clk`` or ``hclk``, the clock-to-output delay of every output as a table over its load,
+and the minimum and maximum insertion delay of ``clk`` and ``hclk``. The arcs start at the clock ports, so the
+clock-to-output delays include the block's insertion delay. The supply ports are not in the models, as in the kit's
+cell libraries.
 
-Note that a clock-to-output arc gives the latest arrival at its corner, so a hold check at the chip against the fast
-model is optimistic by the difference between the arc and the earliest arrival at the port. The chip must add the hold
-margins below to the hold checks of the block's outputs. ``make output-spread`` measures them on the frozen database
-and ``make output-spread-eco`` on the ECO database. Each target reads the libraries and the extraction of the fast
-model, one OpenROAD session a mode, and writes ``handoff/dundalk_kpr_output_hold.txt`` beside the models with the
-earliest and latest arrival and the model's arc at 15 fF for every output bit. The functional outputs are timed in
-mode ``func`` and ``scan_out`` in mode ``shift``. The ten constant bits of ``hrdata`` have no arc. A port of a group
-that is not found, a report line that is not read or a missing figure fails the target. Both targets first run
-``make output-spread-selftest``, which shows that the report is refused for a group that matches no port, for an
-arrival line that is not read and for a model with the slow corner's delays.
+At 15 fF, each clock-to-output table gives the latest arrival at its port in a session with the same libraries, SPEF
+and constraints. ``write_timing_model`` takes the slope of a table from the library table of the cell that drives the
+port, but it offsets the table from an arrival that does not fit the table's load axis. With the 15 fF load in the
+constraints, the arcs of r35's packages lay up to 17 ps above the latest arrival at the fast corner and up to 43 ps
+above it at the slow corner. Without the load they fall up to 11 ps below it at the fast corner. ``flow/handoff.tcl``
+therefore takes the latest arrival at every output before it writes the model, and shifts each table so that it gives
+that arrival at 15 fF. The writer also gives each output the capacitance of the block's own net, which the arcs
+already contain. OpenSTA adds a pin's capacitance to the load of its net, so the outputs are written with no
+capacitance. Away from 15 fF a table follows the driving cell's library table.
 
-The margins are taken as the models are, without the block's 5% derate and without the input driver, because the chip
-applies its own derate to the arcs. Each output is driven from one flop on one branch of its clock tree, so its
-earliest and latest arrival differ by 0.1 ps at most. The arcs at 15 fF lie 5 to 16 ps above the latest arrival,
-because ``write_timing_model`` starts from arrivals that already carry the 15 fF output load of the constraints and
-then adds the load from its table. The margin of a group is the largest difference between the arc and the earliest
-arrival, rounded up to the next 10 ps. With the sign-off's derate and input driver the spread is about 0.2 ns on the
-``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
+``make output-spread`` checks the models of the frozen database and ``make output-spread-eco`` those of the ECO
+database. Each target times every output in OpenROAD, one session a mode and corner, with the libraries and the
+extraction of that corner's model, the mode's constraints without the derate and the input driver, and 15 fF on every
+output. ``scripts/output_hold.py`` interpolates every clock-to-output table at 15 fF plus the pin's own capacitance, as
+a chip tool reads it, and compares it with the latest arrival at the port in mode ``func`` at the model's corner, for
+the rising and the falling output. The check fails on a difference over 1 ps, a port without its arc, an arc without
+its port, a missing model or corner, a group of outputs that matches no port and a report line that it does not read.
+The ten constant bits of ``hrdata`` have no arc. The report, ``handoff/dundalk_kpr_output_hold.txt``, gives the
+largest difference at each corner and the figures of every output bit. Both targets first run
+``make output-spread-selftest``. It shows that the check passes on the small case in ``tests/cases/model_arcs`` and
+refuses the models of r35's packages at every corner, the slow model given as the fast one, a model without the arc
+of ``kp_valid``, a set of models without the typical one, a group that matches no port and an arrival line that is not
+read.
 
-The figures are from run r35, in ps, at the fast corner and 15 fF. Those of the frozen database equal r33's.
+The largest difference between an arc and the latest arrival, in ps, on the r35 databases:
+
+=======  ===============  ================  ===============  ================
+Corner   Frozen, r35      Frozen,           ECO, r35         ECO,
+         package          corrected writer  package          corrected writer
+=======  ===============  ================  ===============  ================
+slow     +42.67           -0.01             +40.34           +0.01
+typ      +26.54           +0.01             +25.14           +0.01
+fast     +17.20           -0.01             +16.55           -0.01
+=======  ===============  ================  ===============  ================
+
+A model has one clock-to-output table for each output and edge, and a chip tool uses it for the earliest arrival as
+well. A hold check at the chip against the fast model is therefore optimistic by the spread between the latest and
+the earliest arrival at the port, and the chip must add the margins below to the hold checks of the block's outputs.
+The margins are taken at the fast corner as the models are, without the block's derate and input driver. Each output
+is driven from one flop on one branch of its clock tree, so its earliest and latest arrival differ by less than
+0.1 ps. The margin of a group is its largest spread, or its largest difference between the arc and the earliest
+arrival where an arc lies above the latest arrival, rounded up to the next 1 ps. The functional outputs are timed in
+mode ``func``, and ``scan_out`` in mode ``shift`` as well. With the sign-off's derate and input driver the spread is
+about 0.2 ns on the ``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
+
+The figures are from the r35 databases with the corrected writer, in ps, at the fast corner and 15 fF. The chip needs
+no hold margin at the outputs of the frozen database and 1 ps at ``kp_*`` and ``scan_out`` of the ECO database.
 
 ====================================  =====  ======  ===========  ======  ============
 Frozen database                       Mode   Spread  Arc above    Margin  Spread with
                                                      latest               derate
 ====================================  =====  ======  ===========  ======  ============
-``tile_ready``                        func   0.0     15.2         20      199.0
-``cand_ready``                        func   0.0     16.1         20      204.6
-``kp_valid``, ``kp_data``             func   0.1     14.4         20      199.0
-``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.3         20      59.9
-``scan_out``                          shift  0.1     8.9          10      212.9
-``scan_out``                          func   0.1     9.0          10      212.9
+``tile_ready``                        func   0.02    0.01         0       199.1
+``cand_ready``                        func   0.02    0.00         0       204.6
+``kp_valid``, ``kp_data``             func   0.02    0.01         0       199.1
+``hreadyout``, ``hresp``, ``hrdata``  func   0.01    0.01         0       59.9
+``scan_out``                          shift  0.03    0.02         0       212.9
+``scan_out``                          func   0.03    0.01         0       212.9
 ====================================  =====  ======  ===========  ======  ============
 
 ====================================  =====  ======  ===========  ======  ============
 ECO database                          Mode   Spread  Arc above    Margin  Spread with
                                                      latest               derate
 ====================================  =====  ======  ===========  ======  ============
-``tile_ready``                        func   0.0     13.3         20      192.0
-``cand_ready``                        func   0.0     15.3         20      203.3
-``kp_valid``, ``kp_data``             func   0.1     13.8         20      196.4
-``hreadyout``, ``hresp``, ``hrdata``  func   0.1     14.1         20      60.9
-``scan_out``                          shift  0.1     8.2          10      205.4
-``scan_out``                          func   0.1     8.2          10      205.4
+``tile_ready``                        func   0.01    0.00         0       192.1
+``cand_ready``                        func   0.01    0.00         0       203.4
+``kp_valid``, ``kp_data``             func   0.05    0.01         1       196.5
+``hreadyout``, ``hresp``, ``hrdata``  func   0.05    0.01         0       60.9
+``scan_out``                          shift  0.02    0.03         1       205.4
+``scan_out``                          func   0.02    0.01         0       205.4
 ====================================  =====  ======  ===========  ======  ============
 
 The figures below are from the hand-off views of run r31, at 15 fF on the output and for a rising clock and output.
@@ -378,5 +405,5 @@ and rejects both a LEF without the pin of ``kp_data[1]`` and a fast model with t
 ``make package-selftest``, which shows that the package check passes on the small package in
 ``tests/cases/package/good`` and rejects it once with one wrong sha256 in its manifest and once without
 ``dundalk_kpr_fast.spef``, each with that error alone. The checks do not read the GDS, the SPEF and the SDC files
-beyond their hashes, do not compare pin positions with the DEF, and do not compare the models' arcs with a timing run
-of the whole block.
+beyond their hashes and do not compare pin positions with the DEF. They do not compare the models' arcs with a timing
+run of the whole block, which ``make output-spread`` does.

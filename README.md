@@ -55,8 +55,9 @@ Open:
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`). The
   chip's fill covers the block, and the filled block must be extracted and timed again at the chip
   (`doc/integration.rst`).
-* The hand-off Liberty models count the 15 fF output load of the constraints twice, so their clock-to-output arcs at
-  the fast corner are 5 to 16 ps late. The hold margins that the integration notes give for the outputs cover it.
+* The Liberty models in r35's hand-off packages give clock-to-output arcs up to 17 ps late at the fast corner and
+  43 ps late at the slow corner. The flow now writes them to within 0.01 ps of the port arrivals (r35 databases with
+  the corrected writer), and the next release run replaces the packages.
 * Rebuilds can name three repair buffers on SRAM read-data nets in a different order (r34 and r35 against r33), and
   the ECO's repair then differs a little. The ECO writes the frozen check's exception list for that reason.
 * A shared tie cell stays where global placement put it, so its net averages 202 um of wire.
