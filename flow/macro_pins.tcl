@@ -10,7 +10,7 @@ proc kpr_limit_pin_misses {which margin {max_count 4000}} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -verbose -max_count $max_count -digits 5
     set text [sta::redirect_string_end]
-    set pins {}
+    set pins [dict create]
     set kind ""
     set name ""
     set limit ""
@@ -41,7 +41,7 @@ proc kpr_limit_pin_misses {which margin {max_count 4000}} {
                     dict set widest $kind [expr {$limit * $margin}]
                 }
                 if {$value > $limit * (1.0 - $margin)} {
-                    lappend pins $pin
+                    dict set pins [get_full_name $pin] $pin
                 }
             }
             set name ""
@@ -57,7 +57,9 @@ proc kpr_limit_pin_misses {which margin {max_count 4000}} {
                 within the margin"
         }
     }
-    return [lsort -unique $pins]
+    # sorted by full name, because the buffers are numbered in this order and the order of the pin handles, which
+    # are memory addresses, moved with the size of the environment (runs/r36)
+    return [lmap name [lsort [dict keys $pins]] {dict get $pins $name}]
 }
 
 # a buffer beside each such pin, driving the input pin or the output's loads
