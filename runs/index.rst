@@ -430,3 +430,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.050 (ECO +0.032)
      - 0
      - 0 (kit deck)
+   * - :doc:`r36_rebuild_order`
+     - 3ddd06d (r35's ``7_cts.odb``), route stage only
+     - route stage; macro pin buffers numbered by pin name; databases equal to r35's through the first route
+     - 42,108
+     - as r35 (not signed off)
+     - stage timing report equal to r35's
+     - stage timing report equal to r35's
+     - stage timing report equal to r35's
+     - 0
+     - 0 (router)
