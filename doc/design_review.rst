@@ -5,8 +5,9 @@ Dundalk-KPR design review
 The plan was checked against the requirements by working concrete cases through it, and every fault below was shown
 with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and rows O1
 to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the
-routing of the strips, and row T1 the timing of the flow against the sign-off. Every fix is part of the
-specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
+routing of the strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review
+of the clock plan of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan
+chains. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
 without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
@@ -156,3 +157,60 @@ without a change of plan, and low for a rare and bounded error.
        extractions, keeps 20% of each slew and capacitance limit free in electrical repair, and repairs the routed
        block on its extraction.
      - r16 (the flow's extraction of r15 equals the sign-off's slack), r18 and the sign-off run r19
+   * - C1
+     - The gate trees are not balanced against each other: a compact gate without a driver and a gate whose
+       registers lie 1.4 mm apart differ by up to 0.6 ns at the slow corner. A shift path from the early tree to
+       the late one needs about 0.3 ns of hold repair at the fast corner, a ``func`` path launched from the late
+       tree loses the same amount of setup, and after the late kit update every delay cell becomes a faster
+       ``sg13g2_buf_2``.
+     - high
+     - The skew stays, and the clock plan states it. Hold repair covers every endpoint in both modes at every
+       corner, and the flow's setup repair keeps a margin of 150 ps. Padding each early gate would cost more
+       buffers than the tree saves, so the skew target of release 1.1 is listed as open.
+     - hold buffers at the clock tree stage (run r37: 317 against 1,014 in release 1.0), setup and hold at every
+       corner in both modes in the sign-off of the release run r38 and of its ECO
+   * - C2
+     - The clock gate's enable hold was argued from one gate tree of lead, but a compact gate in a delayed branch
+       and a launching register in an undelayed one see near zero skew, so the latch's hold can fail by about
+       0.1 ns at the fast corner. The enable setup figure of 6.9 ns left out the gate's setup and the variation.
+     - medium
+     - Enables are repaired for hold like any other endpoint, and the plan gives about 6.4 ns for the enable
+       setup.
+     - clock gating setup and hold in the sign-off of run r38
+   * - C3
+     - A 500 um macro branch step driven by ``sg13g2_buf_4`` carries 76 fF, over the 40 fF that the plan's own
+       size table allows, and a trunk repeater that feeds five branches carries 99 fF, over its ``sg13g2_buf_8``
+       limit.
+     - medium
+     - The branch repeaters are ``sg13g2_buf_8`` (``sg13g2_buf_16`` on a branch that would be late), and the trunk
+       repeaters are sized again once the branches hang on them.
+     - clock tree stage log (branch repeaters and trunk sizes), slew and capacitance checks of the sign-off of
+       run r38 and of its ECO
+   * - C4
+     - At the fast corner the 0.7 ns lead shrinks to about 0.3 ns, so a data input of a macro can need more than
+       one hold buffer, and the read budget of 2.08 ns left out the variation on the access time and the clocks.
+     - medium
+     - The plan drops the claim of one hold buffer an input, leaves the count to hold repair, and gives about
+       1.4 ns of read budget with the variation.
+     - macro clock lead at every corner in ``make clock-tree`` of run r38, hold at the fast corner in its
+       sign-off
+   * - C5
+     - Splitting loads at the median gives 2 to the power k groups, 8 leaves for 36 registers where 5 suffice, and
+       the plan's buffer count would not hold.
+     - medium
+     - The split puts a whole number of full groups in the first part, so a net of n loads gets ceil(n/8) groups.
+       The plan gives the count of the built tree.
+     - clock tree stage of run r37 (1,481 buffers), ``make clock-tree`` of run r38
+   * - C6
+     - The claim that every stage keeps its load at 6 to 11 times its input capacitance is false for the long
+       middle nets (the 232 fF middle of bank 3's write data on a ``sg13g2_buf_16``) and for the balance buffers.
+     - low
+     - The plan states the load limits only and names the long middle nets as the slowest stages.
+     - the plan's size table
+   * - C7
+     - The plan gave 8,503 registers against 8,340 in the figures of release 1.0, said that ungated registers pass
+       as many stages as every gated one, and did not say how many balance buffers a difference takes.
+     - low
+     - 8,503 counts both clocks and 8,340 ``clk`` alone, ungated registers match gates without a driver, and a
+       branch takes one buffer for each whole 0.1 ns.
+     - the plan

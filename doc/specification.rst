@@ -761,40 +761,42 @@ Clock tree
 
 Both clocks are built by the flow's own script, level by level from the registers up. The stock tree builder gave
 each clock gate a tree of its own shape and then balanced the gates against each other with delay buffers, which
-left release 1.0 with 3,143 clock buffers, up to 29 stages and 4.36 ns of insertion delay for 8,340 registers
-(run r35). In the revised tree every register of a clock passes the same kinds of stage in the same order, and
-each buffer is sized for its own load.
+left release 1.0 with 3,143 clock buffers, up to 29 stages and 4.36 ns of insertion delay for its 8,340 ``clk``
+registers (run r35). In the revised tree every register of a clock passes the same kinds of stage in the same
+order, and each buffer is sized for its own load.
 
 ``clk`` enters on the west edge at y = 428 um. Repeaters every 500 um run straight from the pin to the root, which
 stands at the centre of the loads of the upper levels in the hub. Below the root the levels are:
 
-==========  ===========================================  ===============  ===================================
-Level       Count                                        Loads            Placement
-==========  ===========================================  ===============  ===================================
-trunk       3 on ``clk``, 1 on ``hclk``                  1                on the line from the pin to the root
-upper       3 levels on ``clk``, 1 on ``hclk``           at most 7        centre of the loads
-gate        one clock gate (``sg13g2_slgcp_1``)          driver or middle centre of its registers
-driver      1 for each gate with more than one middle    middles          beside the gate
-middle      1 for each 8 leaves                          at most 8        centre of the loads
-leaf        1 for each 8 registers                       at most 8        centre of the loads
-==========  ===========================================  ===============  ===================================
+==========  ===========================================  ======================  ==============================
+Level       Count                                        Loads                   Placement
+==========  ===========================================  ======================  ==============================
+trunk       3 on ``clk``, 1 on ``hclk``                  next repeater or root,  on the line from the pin to
+                                                         and the macro branches  the root
+upper       3 levels on ``clk``, 1 on ``hclk``           at most 7               centre of the loads
+gate        one clock gate (``sg13g2_slgcp_1``)          driver or middle        centre of its registers
+driver      1 for each gate with more than one middle    middles                 beside the gate
+middle      1 for each 8 leaves                          at most 8               centre of the loads
+leaf        1 for each 8 registers                       at most 8               centre of the loads
+==========  ===========================================  ======================  ==============================
 
 Registers without a clock gate (503 on ``clk``, 82 on ``hclk``) get leaves and middles in the same way and, in
-place of the gate, one buffer for each middle, so that they pass as many stages as the gated registers. Loads are
-grouped by halving their set along the longer side of its bounding box until each part holds at most the fanout,
-which keeps every group compact and about equally full.
+place of the gate, one buffer for each middle, so that they pass as many stages as the registers of a gate without
+a driver. The loads of a net are split along the longer side of their bounding box so that the first part holds a
+whole number of full groups, and each part is split again until it holds at most the fanout. A net of n loads
+therefore gets ceil(n/8) groups, each compact.
 
 Sizes
 -----
 
 The standard-cell library limits every output, clock nets included, to a fanout of 8. Two levels of eight below a
 gate serve 64 registers and three serve 512, and the largest gate drives 251 (``u_solver.u_gate_c22``). The 8,503
-registers need at least 1,063 leaves, and the 171 gates at least 171 middles, so the tree holds about 1,500
-buffers against 3,143 in release 1.0. The upper levels take at most seven loads, which costs a few buffers and
-leaves a free load on each of their nets.
+registers of both clocks need at least 1,063 leaves, and every gate needs a middle. The tree of run r37 holds 1,481
+buffers, of which 1,272 lie below the 171 gates, 31 in the upper levels, 4 in the trunks and 81 on the macro
+branches. The upper levels take at most seven loads, which leaves a free load on each of their nets.
 
-Each buffer is sized for the capacitance that it drives, its loads' input pins plus the wire, estimated at the
-platform's 0.145 fF/um over the half perimeter of the net:
+Each buffer takes the smallest cell whose load limit covers the capacitance that it drives, its loads' input pins
+plus the wire, estimated at the platform's 0.145 fF/um over the half perimeter of the net:
 
 ==================  ==================  ============
 Cell                Input capacitance   Load up to
@@ -805,54 +807,66 @@ Cell                Input capacitance   Load up to
 ``sg13g2_buf_16``   16.2 fF             any
 ==================  ==================  ============
 
-These limits hold the ratio of load to input capacitance at 6 to 11 in every stage, so that a short net and one
-that crosses a channel have similar stage delays. A leaf with eight flops (8 x 2.79 fF and about 60 um of wire,
-31 fF) takes a ``sg13g2_buf_4``. A trunk step of 500 um is 72 fF of wire, which a ``sg13g2_buf_8`` drives.
+The limits keep the load of a ``sg13g2_buf_4`` or ``sg13g2_buf_8`` below 11 times its own input capacitance. A
+leaf with eight flops (8 x 2.79 fF and about 60 um of wire, 31 fF) takes a ``sg13g2_buf_4``, and after the late
+kit update (10% more wire capacitance) it still does at 32.5 fF. A middle whose leaves lie far apart drives more:
+the 1.4 mm middle net of the write data of bank 3 (232 fF) takes a ``sg13g2_buf_16`` and is the slowest stage of
+the tree. The trunk repeaters are sized again once the macro branches hang on them.
 
 From the pin a gated ``clk`` register passes three trunk repeaters, three upper levels, the gate, the driver where
 there is one, a middle and a leaf. At about 0.2 ns a stage at the slow corner this plans the insertion delay at
 2.0 to 2.6 ns, against 4.36 ns in release 1.0.
 
-Balance
--------
+Balance and skew
+----------------
 
 The upper levels reach the hub before the arms, because the root stands in the hub. Each buffer of the second
-upper level whose registers arrive at least 0.1 ns before those of the latest one gets that many
-``sg13g2_buf_4`` in series at its input, in two passes, which lines the branches of ``clk`` up to within a stage.
-A gate without a driver is one stage quicker than a gate with one. The rest of the spread comes from gates whose
-registers lie far apart (up to 1.4 mm for the write data of bank 3), whose middles and drivers drive long nets.
+upper level whose registers arrive earlier than those of the latest one gets one ``sg13g2_buf_4`` in series at its
+input for each whole 0.1 ns of the difference, in two passes. This lines up the branches of ``clk`` to within a
+stage. The gate trees are not balanced against each other. A gate without a driver is one stage quicker than a
+gate with one, and a gate whose registers lie far apart is slower, because its middles and driver drive long nets.
+The skew between gate trees is therefore up to about 0.6 ns at the slow corner and 0.4 ns at the fast corner, and
+hold repair covers it in both modes at every corner. Balancing every gate with series buffers would cost one to
+three buffers for each of about a hundred early gates, more than the tree saves at the gate level.
 
 Macro clocks
 ------------
 
 The macro clock pins are fed by branches of their own, so that each can lead its bank slice by 0.7 ns at the slow
-corner. A branch starts with a ``sg13g2_buf_4`` beside the last or the second-to-last trunk repeater, whichever is
-nearer the macro, and runs straight to a ``sg13g2_buf_8`` beside the pin with a ``sg13g2_buf_4`` every 500 um. A
-branch that arrives too late with these takes ``sg13g2_buf_16`` repeaters. ``sg13g2_buf_2`` in series beside the
-pin then bring it to 0.7 ns before the mean of its bank slice within 50 ps at the clock tree stage. The trunk sees
-one small input for each branch, and the upper levels none.
+corner. A branch starts with a repeater beside the last or the second-to-last trunk repeater, whichever is nearer
+the macro, and runs straight to a ``sg13g2_buf_8`` beside the pin with a repeater every 500 um. The repeaters are
+``sg13g2_buf_8`` (500 um of wire and the next input, 81 fF), or ``sg13g2_buf_16`` on a branch that would arrive
+too late. ``sg13g2_buf_2`` in series beside the pin then bring it to 0.7 ns before the mean arrival of its bank
+slice within 50 ps at the clock tree stage. The trunk sees one small input for each branch, and the upper levels
+none.
 
 A read launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 =
-2.08 ns for the wire to the landing register and its setup, against 1.38 ns without the lead. At the macro inputs
-the lead reduces the hold requirement seen from the slice flops to 0.15 ns on the address and 0.35 ns on the data,
-so each of the 760 macro inputs needs at most one hold buffer. The address and write-data paths give up the 0.7 ns
-and still have more than 6 ns, because they are short wires inside the channel.
+2.08 ns for the wire to the landing register and its setup, against 1.38 ns without the lead. With 5% of
+on-chip variation on the access time and on the unshared clock paths, and a landing register up to 0.2 ns earlier
+than the slice mean, about 1.4 ns remain. At the macro inputs the lead reduces the hold requirement seen from the
+slice flops at the slow corner to 0.15 ns on the address and 0.35 ns on the data. At the fast corner the lead is
+about 0.3 ns, so the data inputs can need more than one hold buffer. Hold repair sizes this, and the number of hold
+cells before macro inputs is counted on the routed database.
 
 Clock gates and scan chains
 ---------------------------
 
 A clock gate is moved to the centre of its registers before its tree is built. Its enable comes from a register of
-the same clock and must reach the gate's latch before the gate's clock rises, one gate tree (0.6 to 1.2 ns) ahead
-of the launching register's clock. The enable therefore has at least 8.333 - 0.25 - 1.2 = 6.9 ns.
+the same clock and must reach the gate's latch before the gate's clock rises, up to one gate tree (1.2 ns) ahead
+of the launching register's clock. With the gate's setup (about 0.15 ns), the uncertainty and the variation on the
+unshared clock path, the enable keeps about 6.4 ns. The enable's hold check sees the skew between the launching
+register and the gate, which can be near zero where a compact gate in a delayed branch meets a register of an
+undelayed one, so enables are included in hold repair like any other endpoint, and the sign-off checks the clock
+gating setup and hold at every corner.
 
 The scan chains are ordered by position with a penalty of 100 um on each step between registers of different clock
 gates, so that a chain keeps to one gate tree where it can. On the placement of release 1.0 this cut the steps
 between gate trees from 3,806 to 684 and lengthened the scan wire from 138 to 198 mm (run r37). A shift path
-between two gate trees sees their difference in delay as skew, which hold repair covers at the fast corner.
+between two gate trees sees their difference in delay as skew, which hold repair covers in both modes.
 
 ``hclk`` enters on the south edge and has one upper level. It drives four gates of the AHB slave (read data, edge
-and contrast thresholds, and the push register's hold word) and 82 ungated registers. The skew at the port
-registers, the insertion delay and the macro clock lead are measured on the routed database.
+and contrast thresholds, and the push register's hold word) and 82 ungated registers, each behind five stages. The
+skew at the port registers, the insertion delay and the macro clock lead are measured on the routed database.
 
 
 Power grid
