@@ -96,20 +96,36 @@ set scan_out_buffer sg13g2_buf_4
 set scan_reset_port rst_n
 set sync_first_stage_pattern {stage1}
 set scan_two_opt_window 200
+set scan_gate_step 100.0
 
 # clock tree
-# sg13g2_buf_1 is left out of the tree because the late kit update bans it
+# the library's fanout limit of 8 binds the clock nets too; the levels above the gates keep one load free
+set clock_fanout 8
+set clock_upper_fanout 7
+set clock_gate_cell sg13g2_slgcp_1
+set clock_leaf_cell sg13g2_buf_4
+set clock_middle_cell sg13g2_buf_8
+set clock_driver_cell sg13g2_buf_8
+set clock_stand_cell sg13g2_buf_2
+set clock_upper_cells {sg13g2_buf_8 sg13g2_buf_16}
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_step 500
+# each tree buffer takes the first cell whose load limit (pF) covers its pins and wire, at the platform's clock
+# wire capacitance (pF/um)
+set clock_size_ladder {sg13g2_buf_2 0.015 sg13g2_buf_4 0.040 sg13g2_buf_8 0.090 sg13g2_buf_16 {}}
+set clock_wire_cap 0.000145
+set clock_balance_cell sg13g2_buf_4
+set clock_balance_stage 0.1
+# sg13g2_buf_1 is left out of the repairs on clock nets because the late kit update bans it
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
-set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.7
 set macro_clock_buffer sg13g2_buf_8
-set macro_clock_reach 600
-set macro_clock_tolerance 0.1
-set macro_clock_tries 4
+set macro_clock_repeater sg13g2_buf_8
+set macro_clock_delay_buffer sg13g2_buf_2
+set macro_clock_stage 0.15
+set macro_clock_tolerance 0.05
 set bank_slice_pattern {g_bank\[%d\].u_bank.*}
 set hold_margin 0.05
 set setup_margin 0.15

@@ -25,56 +25,34 @@ foreach pin $macro_pins {
 }
 
 # clock tree
-# dummy loads stop the tree builder with CTS-0118 once a second corner is loaded, so the tree goes without them
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -repair_clock_nets
-
-# clock buffers over the fanout limit
-# the tree builder gives a small gated net one root buffer for all its sinks (16 on some landing-register gates),
-# so the sinks are split by position into groups of the cluster size, each behind a copy of the buffer
-set splits 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $x $iterm]
-        }
-    }
-    if {[llength $loads] <= $clock_cluster_size} continue
-    set loads [lsort -integer -index 0 $loads]
-    for {set first $clock_cluster_size} {$first < [llength $loads]} {incr first $clock_cluster_size} {
-        set group [lrange $loads $first [expr {$first + $clock_cluster_size - 1}]]
-        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$first]
-        set group_net [odb::dbNet_create $block [$net getName]_split$first]
-        $group_net setSigType CLOCK
-        [$copy findITerm A] connect [[$inst findITerm A] getNet]
-        [$copy findITerm X] connect $group_net
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            set iterm [lindex $load 1]
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $group_net
-        }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr splits
-    }
+source flow/clock_tree.tcl
+set gate_levels [list [list leaf $clock_leaf_cell $clock_fanout centre] \
+    [list middle $clock_middle_cell $clock_fanout centre] [list driver $clock_driver_cell $clock_fanout driver]]
+set free_levels [list [list leaf $clock_leaf_cell $clock_fanout centre] \
+    [list middle $clock_middle_cell $clock_fanout centre] [list stand $clock_stand_cell 1 centre]]
+puts "clock gates: [kpr_build_gate_trees $clock_gate_cell GCLK $gate_levels]"
+foreach port {clk hclk} {
+    kpr_build_clock $port $clock_gate_cell $free_levels $clock_upper_cells $clock_upper_fanout $clock_trunk_cell \
+        $clock_trunk_step
 }
-puts "clock buffers added for the fanout limit: $splits"
+detailed_placement
+
+foreach round {1 2} {
+    puts "clock buffers resized for their load: [kpr_size_tree_buffers clktree_* $clock_size_ladder $clock_wire_cap]"
+}
 detailed_placement
 
 # constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+
+# upper level balance
+foreach round {1 2} {
+    estimate_parasitics -placement
+    kpr_delay_level clk 1 $clock_balance_cell [expr {$clock_balance_stage * 1e-9}]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # bank slice arrival at the slow corner
@@ -91,83 +69,114 @@ dict for {bank times} $slice_times {
     puts [format "bank %d slices %d mean clock %.3f ns" $bank [llength $times] [expr {[mean $times] * 1e9}]]
 }
 
-# ungated tree nets
-set tree_loads {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set loads 0
+# macro clocks on branches of their own
+# Each macro clock pin is fed by a branch that starts beside the last or second-to-last trunk repeater, so that the
+# trunk sees one small input, and runs straight to a buffer beside the pin with a repeater every trunk step.
+# Buffers in series beside the pin then bring it to the planned lead over its bank slice, which gives the read data
+# that much more time to the landing register.
+set chain {}
+set net [[$block findBTerm clk] getNet]
+while {$net ne ""} {
+    lappend chain [$net getName]
+    set next ""
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm X] getNet]
+        if {[$iterm isInputSignal] && [string match clktree_clk_trunk_* [[$iterm getInst] getName]]} {
+            set next [[[$iterm getInst] findITerm X] getNet]
         }
     }
-    dict set tree_loads $net $loads
+    set net $next
 }
-set candidates {}
-foreach net [dict keys $tree_loads] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrivals [clock_arrivals $pin]
-    if {![dict exists $arrivals slow clk]} continue
-    lassign [$driver getAvgXY] found x y
-    lappend candidates [list $net [dict get $arrivals slow clk] $x $y]
+set sources [lrange $chain end-1 end]
+set source_loads {}
+foreach name $sources {
+    dict set source_loads $name [llength [lmap iterm [[$block findNet $name] getITerms] {
+        expr {[$iterm isInputSignal] ? 1 : [continue]}
+    }]]
 }
-
-# macro clocks on an early branch
-# each macro clock pin gets a buffer of its own beside the pin, fed from the ungated tree net that gives the macro
-# the planned lead over its bank slice; the read data then has that much more time to the landing register
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach pin $macro_pins {
+foreach pin [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $macro_pins] {
     set macro [$pin getInst]
     regexp {g_bank\\?\[(\d+)} [$macro getName] -> bank
     set target [expr {[mean [dict get $slice_times $bank]] - $macro_clock_lead * 1e-9}]
     lassign [$pin getAvgXY] found pin_x pin_y
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$bank]
     set clock_net [odb::dbNet_create $block macro_clock_$bank]
+    $clock_net setSigType CLOCK
     [$buffer findITerm X] connect $clock_net
     $pin connect $clock_net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set offset 0.15e-9
-    set tried {}
-    set best {}
-    for {set attempt 0} {$attempt < $macro_clock_tries} {incr attempt} {
-        set ranked {}
-        set reach $macro_clock_reach
-        while {![llength $ranked] && $reach < 1e4} {
-            foreach candidate $candidates {
-                lassign $candidate net time x y
-                if {$net in $tried || [dict get $tree_loads $net] >= $clock_cluster_size} continue
-                set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-                if {$distance > $reach} continue
-                lappend ranked [list [expr {abs($time + $offset - $target)}] $net $time]
-            }
-            set reach [expr {2 * $reach}]
+
+    # the nearer trunk end with a free load
+    set source ""
+    foreach name $sources {
+        if {[dict get $source_loads $name] >= $clock_fanout} continue
+        lassign [[[$block findNet $name] getFirstOutput] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$source eq "" || $distance < $source_distance} {
+            set source $name
+            set source_distance $distance
+            set source_x $x
+            set source_y $y
         }
-        if {![llength $ranked]} break
-        lassign [lindex [lsort -real -index 0 $ranked] 0] miss net time
-        lappend tried $net
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [dict get [clock_arrivals [sta::find_pin [$macro getName]/$macro_clock_pin]] slow clk]
-        set error [expr {abs($arrival - $target)}]
-        if {![llength $best] || $error < [lindex $best 0]} {
-            set best [list $error $net]
-        }
-        if {$error < $macro_clock_tolerance * 1e-9} break
-        set offset [expr {$arrival - $time}]
-        [$buffer findITerm A] disconnect
     }
-    [$buffer findITerm A] connect [lindex $best 1]
-    dict incr tree_loads [lindex $best 1]
-    puts [format "bank %d macro clock from %s, %.3f ns off the planned lead" $bank [[lindex $best 1] getName] \
-        [expr {[lindex $best 0] * 1e9}]]
+    if {$source eq ""} {
+        error "no trunk net has a free load for the clock of bank $bank"
+    }
+    dict incr source_loads $source
+    [$buffer findITerm A] connect [$block findNet $source]
+    estimate_parasitics -placement
+
+    # repeaters from the trunk to the pin
+    set repeaters [expr {max(1, int(ceil($source_distance / double($units) / $clock_trunk_step)))}]
+    set load [sta::find_pin [$buffer getName]/A]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+        set share [expr {double($index - 1) / $repeaters}]
+        set x [expr {($source_x + ($pin_x - $source_x) * $share) / $units}]
+        set y [expr {($source_y + ($pin_y - $source_y) * $share) / $units}]
+        set repeater [insert_buffer -buffer_cell $macro_clock_repeater -net $source -load_pins [list $load] -location [list $x $y] \
+            -buffer_name macro_clock_repeater_${bank}_$index -net_name macro_clock_repeater_${bank}_$index]
+        set load [sta::find_pin [get_full_name $repeater]/A]
+    }
+    estimate_parasitics -placement
+    set macro_pin [sta::find_pin [$macro getName]/$macro_clock_pin]
+    set arrival [dict get [clock_arrivals $macro_pin] slow clk]
+
+    # a branch too slow with small repeaters takes the trunk's
+    if {$arrival > $target + $macro_clock_tolerance * 1e-9} {
+        foreach inst [$block getInsts] {
+            if {[string match macro_clock_repeater_${bank}_* [$inst getName]]} {
+                replace_cell [$inst getName] $clock_trunk_cell
+            }
+        }
+        estimate_parasitics -placement
+        set arrival [dict get [clock_arrivals $macro_pin] slow clk]
+    }
+
+    # series buffers for the rest of the lead
+    set stage [expr {$macro_clock_stage * 1e-9}]
+    set added 0
+    for {set round 0} {$round < 3 && $arrival < $target - $macro_clock_tolerance * 1e-9} {incr round} {
+        set count [expr {max(1, int(round(($target - $arrival) / $stage)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [$buffer findITerm A]
+            insert_buffer -buffer_cell $macro_clock_delay_buffer -net [[$input getNet] getName] \
+                -load_pins [list [sta::find_pin [$buffer getName]/A]] \
+                -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
+                -buffer_name macro_clock_delay_${bank}_$added -net_name macro_clock_delay_${bank}_$added
+            incr added
+        }
+        set before $arrival
+        estimate_parasitics -placement
+        set arrival [dict get [clock_arrivals $macro_pin] slow clk]
+        set stage [expr {max(0.02e-9, ($arrival - $before) / $count)}]
+    }
+    puts [format "bank %d macro clock from %s with %d repeaters and %d delay buffers, %.3f ns off the planned lead" \
+        $bank $source $repeaters $added [expr {($arrival - $target) * 1e9}]]
 }
+
+# the trunk repeaters that feed the branches take the size of their new load
+puts "trunk repeaters resized for the branches: [kpr_size_tree_buffers clktree_clk_trunk_* $clock_size_ladder $clock_wire_cap]"
 detailed_placement
 
 # clock sink slew

@@ -143,7 +143,16 @@ def split(group, parts):
 
 
 # serpentine order, bands about as tall as the mean flop spacing times the square root of three
+# The two-opt pass counts a step between flops behind different clock gates as longer than it is, so that a chain
+# keeps to one gate tree where it can. A shift path between trees of different delay needs hold buffers at the
+# fast corner.
 two_opt_window = int(setting("scan_two_opt_window"))
+gate_step = float(setting("scan_gate_step")) * units
+
+
+def clock_gate(unit):
+    source = driver(unit[0].findITerm("CLK").getNet())
+    return source.getInst().getName() if source is not None else ""
 
 
 def serpentine(group, end):
@@ -162,9 +171,11 @@ def serpentine(group, end):
 
     # windowed two-opt on the band order
     points = [location(unit[0]) for unit in group]
+    gates = [clock_gate(unit) for unit in group]
 
     def distance(a, b):
-        return abs(points[a][0] - points[b][0]) + abs(points[a][1] - points[b][1])
+        step = abs(points[a][0] - points[b][0]) + abs(points[a][1] - points[b][1])
+        return step + (gate_step if gates[a] != gates[b] else 0)
 
     order = list(range(len(group)))
     improved = True
@@ -346,6 +357,8 @@ print(f"scan flops {len(flops)}, stitched {stitched}, synchronizer first stages 
 for name in sorted(first_stages):
     print(f"first stage {name} -> {followers[name].getName() if name in followers else 'no single follower'}")
 print(f"scan wire between flops {length / units / 1000:.1f} mm")
+crossings = sum(1 for chain in chains.values() for a, b in zip(chain, chain[1:]) if clock_gate([a]) != clock_gate([b]))
+print(f"chain steps between clock gate trees {crossings}")
 spread = max(max(lengths[index] for index in indices) - min(lengths[index] for index in indices)
              for indices in chain_plan.values())
 if stitched != len(flops) or bad_ends or spread > 2:

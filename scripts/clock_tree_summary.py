@@ -4,6 +4,9 @@ import re
 import statistics
 import sys
 
+# delay buffers of the stock tree builder (release 1.0) and of the upper-level balance
+DELAY_BUFFER = re.compile(r"^(delaybuf_|clktree_\w+_delay\d)")
+
 FIELDS = {
     "corner": 4,
     "region": None,
@@ -165,7 +168,7 @@ def distribution(lines, title, sinks, key, order=None):
 
 
 def delay_buffers(sink):
-    return sum(1 for name in sink["chain"][:-1] if name.startswith("delaybuf_"))
+    return sum(1 for name in sink["chain"][:-1] if DELAY_BUFFER.match(name))
 
 
 def describe_sink(lines, label, sink, data):

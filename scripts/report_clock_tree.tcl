@@ -202,8 +202,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match hold* $name]} {
         set group hold
-    } elseif {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match clock_slew_buffer_* $name] \
-            || [string match macro_clock_buffer_* $name]} {
+    } elseif {[regexp {^(clktree_|clkbuf_|delaybuf_|clock_slew_buffer_|macro_clock_)} $name]} {
         set group clock_tree
     } else {
         continue
@@ -237,7 +236,7 @@ foreach group {hold clock_tree} {
         switch $group {
             hold {if {![string match hold* $name]} continue}
             clock_tree {
-                if {![regexp {^(clkbuf_|delaybuf_|clock_slew_buffer_|macro_clock_buffer_)} $name]} continue
+                if {![regexp {^(clktree_|clkbuf_|delaybuf_|clock_slew_buffer_|macro_clock_)} $name]} continue
             }
         }
         set cell [sta::find_instance $name]
