@@ -7,7 +7,7 @@ with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows
 to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the
 routing of the strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review
 of the clock plan of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan
-chains. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
+chains, and row C8 from its release run. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
 without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
@@ -214,3 +214,11 @@ without a change of plan, and low for a rare and bounded error.
      - 8,503 counts both clocks and 8,340 ``clk`` alone, ungated registers match gates without a driver, and a
        branch takes one buffer for each whole 0.1 ns.
      - the plan
+   * - C8
+     - The macro clock leads were set within 50 ps of 0.7 ns on placement parasitics, but routing brought the bank
+       slices 0.3 to 0.4 ns earlier than their estimate and the branches less, so the routed leads are 0.44 to
+       0.75 ns and six of the ten banks lie outside 0.7 +/- 0.1 ns. The read paths still meet setup.
+     - medium
+     - None in release 1.1: the lead target is listed as open. The lead is to be set again on the routed
+       database, by changing the branches' delay buffers before the repair rounds.
+     - ``make clock-tree`` of run r38 (macro clock pins table), setup at the slow corner in the sign-off of r39

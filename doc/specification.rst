@@ -791,9 +791,10 @@ Sizes
 
 The standard-cell library limits every output, clock nets included, to a fanout of 8. Two levels of eight below a
 gate serve 64 registers and three serve 512, and the largest gate drives 251 (``u_solver.u_gate_c22``). The 8,503
-registers of both clocks need at least 1,063 leaves, and every gate needs a middle. The tree of run r37 holds 1,481
-buffers, of which 1,272 lie below the 171 gates, 31 in the upper levels, 4 in the trunks and 81 on the macro
-branches. The upper levels take at most seven loads, which leaves a free load on each of their nets.
+registers of both clocks need at least 1,063 leaves, and every gate needs a middle. The routed tree of run r38 holds
+1,497 buffers: 1,272 below the 171 gates, 94 for the ungated registers, 31 in the upper levels, 7 for their balance,
+4 in the trunks, 87 on the macro branches and 2 that the clock sink step put beside slow sinks. The upper levels take
+at most seven loads, which leaves a free load on each of their nets.
 
 Each buffer takes the smallest cell whose load limit covers the capacitance that it drives, its loads' input pins
 plus the wire, estimated at the platform's 0.145 fF/um over the half perimeter of the net:
@@ -815,7 +816,8 @@ the tree. The trunk repeaters are sized again once the macro branches hang on th
 
 From the pin a gated ``clk`` register passes three trunk repeaters, three upper levels, the gate, the driver where
 there is one, a middle and a leaf. At about 0.2 ns a stage at the slow corner this plans the insertion delay at
-2.0 to 2.6 ns, against 4.36 ns in release 1.0.
+2.0 to 2.6 ns, against 4.36 ns in release 1.0. The routed tree of run r38 reaches the ``clk`` registers at 1.96 to
+2.76 ns at the slow corner.
 
 Balance and skew
 ----------------
@@ -838,7 +840,11 @@ the macro, and runs straight to a ``sg13g2_buf_8`` beside the pin with a repeate
 ``sg13g2_buf_8`` (500 um of wire and the next input, 81 fF), or ``sg13g2_buf_16`` on a branch that would arrive
 too late. ``sg13g2_buf_2`` in series beside the pin then bring it to 0.7 ns before the mean arrival of its bank
 slice within 50 ps at the clock tree stage. The trunk sees one small input for each branch, and the upper levels
-none.
+none. The lead is set on placement parasitics, which overstate the delay of the long nets of the gate trees more
+than that of the branches, whose delay lies mostly in their buffers. Routing therefore brings the slices 0.3 to
+0.4 ns earlier and the leads of run r38 down to 0.44 to 0.75 ns, four of the ten within 0.6 to 0.8 ns. The lead is
+to be set again on the routed database, where the branches' delay buffers can be changed before the repair
+rounds.
 
 A read launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 =
 2.08 ns for the wire to the landing register and its setup, against 1.38 ns without the lead. With 5% of

@@ -440,3 +440,23 @@ sign-off runs up to r33 is in :doc:`history`.
      - stage timing report equal to r35's
      - 0
      - 0 (router)
+   * - :doc:`r37_clock_tree_trials`
+     - cc198c3 and trial variants (r35's ``6_stitch.odb``), clock tree stage only
+     - clock tree trials: stock builder, stock top over own gate trees, own tree level by level
+     - 42,108
+     - as r35 (not routed)
+     - 0.000 after the stage's repair (C7)
+     - 0.000
+     - 0.000 after 312 hold buffers (C7)
+     - not routed
+     - not routed
+   * - :doc:`r38_release`
+     - cc198c3
+     - ``make signoff SIGNOFF_FLAGS=--release`` of the release 1.1 tree; fails only the record of its own figures
+     - 42,108
+     - 1,075,823 cell area (sign-off)
+     - +0.285 (ECO +0.297)
+     - 0
+     - +0.019 (ECO +0.021)
+     - 0
+     - 0 (kit deck)

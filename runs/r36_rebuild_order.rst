@@ -115,3 +115,19 @@ one commit through routing is shown only up to ``8_first_route.odb`` and, for th
 The synthesis, placement and clock-tree stages were not rebuilt, because their inputs are unchanged and their
 databases are equal in r33, r34 and r35. Neither the ECO nor the sign-off was run on the new database, and the
 release 1.0 database stays that of r35.
+
+Two builds of the release 1.1 commit
+====================================
+
+The release run r38 built commit cc198c3 from a clean checkout in ``/work/rel11`` with its build folder in
+``/var/cache/dundalk-kpr/r38``, under ``make signoff SIGNOFF_FLAGS=--release RUN=r38``. At the same time a second
+clean checkout of the same commit in ``/work/rel11-second-folder``, with its build folder in
+``/var/cache/dundalk-kpr/r38-second-folder/build-of-the-same-commit`` and an extra environment variable, ran
+``make route`` from synthesis. The two builds therefore differed in path lengths, in the environment and in the
+variables that make passes on.
+
+Every stage database from ``1_synth.odb`` to ``8_route.odb`` and every stamp file is equal in the two folders byte
+for byte, as are ``5_place.def`` and the scan chain list. ``write_verilog`` and ``write_def`` of the two
+``8_route.odb`` give equal files (7,636,744 and 66,094,497 bytes, 57,672 components), and the three extracted SPEF
+files differ only in their ``*DATE`` lines. The second build stopped after routing, so the final database, the GDS
+and the ECO were built once, in r38.
