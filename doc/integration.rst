@@ -344,20 +344,18 @@ same names with ``_typ`` and ``_fast`` for the other two. They differ only in th
 ``make handoff-sdc-eco`` writes the ECO database's files into ``build/dundalk_kpr_eco/handoff/`` with the updated
 cell libraries and the ECO's SPEF.
 
-``scripts/check_sdc.py`` times every written file and the source constraints in plain OpenSTA, one session for each
-file, mode and corner. A session reads the Liberty views and the SPEF of the corner that the timing models use, and
-``final.v``. The check compares the worst setup and hold slack, the worst setup and hold slack at every port bit, and
-the number of constrained endpoints. It fails when a written file contains a ``source`` command, when reading it
+``scripts/check_sdc.py`` times every written file in plain OpenSTA on ``final.v``, as the chip will, and the source
+constraints in OpenROAD on ``final.odb``, one session for each file, mode and corner, with the Liberty views and the
+SPEF of the corner that the timing models use. The source is read in OpenROAD because the helper finds the macros
+only through OpenDB. In plain OpenSTA it counts the ten SRAM clock pins among the registers and places the port
+delays against another register, which put the source 1.6 ps off the written files at a port of the release 1.1
+tree (run r38). The check compares the worst setup and hold slack, the worst setup and hold slack at every port bit,
+and the number of constrained endpoints. It fails when a written file contains a ``source`` command, when reading it
 prints a warning or an error, when a figure is missing or differs by more than 1 ps, or when a session ends with an
 error or prints a line that the check does not expect. Its report and the session logs are in ``handoff_logs/``.
 Each target also runs a selftest, in which a copy of the slow corner's ``func`` file without the setup output delay
-of ``kp_valid`` must fail with that port named.
-
-Note that in plain OpenSTA the helper counts the ten SRAM clock pins among the registers, because it finds macros only
-through OpenDB. On the frozen database of r33 and r35 this moves the mean arrival of ``clk`` 0.85 ps earlier at the slow
-corner, and another register is chosen, so the source constraints in OpenSTA differ from the written files by up to
-0.91 ps at a port. The written files come from OpenROAD, as the sign-off's timing does, and their worst slack agrees
-with the sign-off's to 0.1 ps in every mode and at every corner of both databases.
+of ``kp_valid`` must fail with that port named. On the databases of r38 the written files and the source agree to
+0.000 ps at every port, in both modes, at every corner and in both databases.
 
 The worst slack of the written files, from ``make handoff-sdc`` and ``make handoff-sdc-eco`` on the databases of r35,
 in ns:

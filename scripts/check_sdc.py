@@ -38,16 +38,20 @@ def run_session(job, args):
     if args.kit_dir:
         environment["HANDOFF_KIT_DIR"] = args.kit_dir
     log = os.path.join(args.logs, f"check_{mode}_{corner}_{kind}.log")
+    tool = "sta"
+    if kind == "source":
+        tool = "openroad"
+        environment["CHECK_DATABASE"] = os.path.join(args.build, "final.odb")
     start = time.time()
     try:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/check_sdc.tcl"],
+        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", "scripts/check_sdc.tcl"],
                                 env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=SESSION_TIMEOUT_S)
         output, status = result.stdout, result.returncode
     except subprocess.TimeoutExpired as timeout:
         output, status = (timeout.stdout or b"").decode(errors="replace"), f"time-out after {SESSION_TIMEOUT_S} s"
     except OSError as error:
-        output, status = "", f"cannot start sta: {error}"
+        output, status = "", f"cannot start {tool}: {error}"
     seconds = time.time() - start
     with open(log, "w") as stream:
         stream.write(output)
@@ -60,7 +64,7 @@ def parse(job, output, status, seconds, log):
     errors = []
     figures = {"ports": {}, "seconds": seconds}
     if status != 0:
-        errors.append(f"{name}: sta ended with status {status} ({log})")
+        errors.append(f"{name}: the session ended with status {status} ({log})")
     inside = False
     for line in output.splitlines():
         if LINE_PATTERNS["begin"].match(line):
@@ -139,7 +143,7 @@ def port_difference(written, source):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True, help="folder of final.v and the SPEF")
+    parser.add_argument("--build", required=True, help="folder of final.v, final.odb and the SPEF")
     parser.add_argument("--spef", default="8_route", help="base name of the SPEF files")
     parser.add_argument("--written", required=True, help="folder of the written SDC files")
     parser.add_argument("--logs", required=True)

@@ -1,5 +1,5 @@
 # usage: BUILD_DIR=... CHECK_CORNER=slow|typ|fast CHECK_SPEF=8_route CHECK_SDC=file.sdc [HANDOFF_KIT_DIR=...]
-#        sta -no_init -no_splash -exit scripts/check_sdc.tcl
+#        sta -no_init -no_splash -exit scripts/check_sdc.tcl, or with CHECK_DATABASE=final.odb in openroad
 source flow/config.tcl
 set build $::env(BUILD_DIR)
 set corner $::env(CHECK_CORNER)
@@ -33,8 +33,15 @@ foreach lib $libs {
 }
 
 # netlist and parasitics
-read_verilog $build/final.v
-link_design $design
+# the source constraints are read in OpenROAD on the final database, because the sign-off's helper finds the macros
+# only through OpenDB; in plain OpenSTA it counts the ten SRAM clock pins among the registers and places the port
+# delays against another register
+if {[info exists ::env(CHECK_DATABASE)]} {
+    read_db $::env(CHECK_DATABASE)
+} else {
+    read_verilog $build/final.v
+    link_design $design
+}
 set spef $::env(CHECK_SPEF)
 read_spef [expr {$corner eq "typ" ? "$build/$spef.spef" : "$build/$spef.$corner.spef"}]
 
@@ -50,6 +57,7 @@ puts "setup [figure [worst_slack -max]]"
 puts "hold [figure [worst_slack -min]]"
 foreach port [get_ports *] {
     set direction [get_property $port direction]
+    if {$direction in {power ground}} continue
     set setup [figure [get_property $port slack_max]]
     set hold [figure [get_property $port slack_min]]
     puts "port [get_full_name $port] $direction $setup $hold"
