@@ -46,10 +46,11 @@ Clock       Functional                 Relation
 ``hclk``    60 MHz                     AHB-Lite fabric clock, asynchronous to ``clk``
 ==========  =========================  ===========================================================
 
-The block needs no phase or frequency relation between the two clocks, because every crossing is synchronized
-inside it. The chip's constraints treat ``clk`` and ``hclk`` as asynchronous. In scan shift both clocks run at
-25 MHz, with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``. In
-functional operation ``test_mode`` and ``scan_en`` are held at 0.
+The block needs no phase or frequency relation between the two clocks, because every crossing is synchronized inside it.
+Each clock is buffered by the block's own tree, and the timing models give its minimum and maximum insertion delay for
+the chip's clock tree (see Timing models). The chip's constraints treat ``clk`` and ``hclk`` as asynchronous. In scan
+shift both clocks run at 25 MHz, with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``hclk``. In functional operation ``test_mode`` and ``scan_en`` are held at 0.
 
 The timing budgets at the ports are given in the interface specification. They assume an ``sg13g2_buf_4`` driver
 on every input and 15 fF on every output.
@@ -106,9 +107,9 @@ r31's GDS by ``make drc-extra``, fail on every layer: over the bounding box, Act
 Metal1 20.57%, Metal2 13.83%, Metal3 15.90%, Metal4 14.77% and Metal5 4.33% (35% each), TopMetal1 12.63% and TopMetal2
 0% (25% each), and the 800 um windows fail too (``runs/r31_extra_decks.rst``). The chip's fill covers the block's area
 on every layer, the notch included. The block was extracted and signed off without fill: its setup slack at the slow
-corner, +0.248 ns on the frozen database and +0.207 ns on the ECO database of r35, leaves out the fill's coupling
+corner, +0.285 ns on the frozen database and +0.297 ns on the ECO database of r38, leaves out the fill's coupling
 capacitance, so the filled block is extracted and timed again at the chip. The kit's extra DRC rules, which the
-sign-off configuration leaves out at this size, pass on the same GDS and on the ECO's.
+sign-off configuration leaves out at this size, pass on r31's GDS and on the GDS of its ECO.
 
 
 Hand-off views
@@ -120,12 +121,20 @@ checks it. ``make handoff-eco`` builds the package of the ECO database, which ca
 ``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's extraction, and checks it in the same
 way. ``make signoff RUN=<name>`` or ``make handoff RUN=<name>`` gives the package a run name. The logs, the run-time
 SDC copies of the timing models and the check reports are written to ``handoff_logs/`` beside the package folder, so
-that the folder holds nothing but the package. Both databases of the release run r35 are signed off with the release
-bars, the ECO database under the updated kit, and both packages of that run pass their check.
+that the folder holds nothing but the package.
 
-The late kit update costs the block 0.041 ns of setup slack at the slow corner in r35. The sign-off reads +0.248 ns
-on the frozen database and +0.207 ns on the ECO database under the updated kit. Hold slack at the fast corner goes
-from +0.050 ns to +0.032 ns (``runs/r35_release.rst``).
+The databases, netlists, SPEF files and scan chains of release 1.1 were built by run r38 (commit cc198c3). The
+release run r39 (commit e6705f4) reuses exactly these files, because their inputs are unchanged, so every figure of
+release 1.1 in these notes is read from r38. The ECO database of r38 signs off with the release bars under the
+updated kit, and its package passes its check. The frozen database of r38 meets every bar of the sign-off. Its
+report fails only the comparison with the recorded figures of release 1.0 (cell area and power), which were renewed
+from r38 afterwards. The frozen package of r38 stopped at its SDC check on a fault of the check, which e6705f4
+fixes, so that folder holds the LEF, the models and the SDC files but no manifest, copies, scan chain file or
+output hold report. Both packages of release 1.1 are completed by r39, whose results are not in these notes.
+
+The late kit update costs the block no setup slack in r38. The sign-off reads +0.285 ns at the slow corner on the
+frozen database and +0.297 ns on the ECO database under the updated kit, a gain of 0.012 ns, against a cost of
+0.041 ns in release 1.0 (r35). Hold slack at the fast corner goes from +0.019 ns to +0.021 ns.
 
 ===============================  ======================================================================
 File                             Contents
@@ -159,7 +168,7 @@ File                             Contents
 Manifest
 --------
 
-``MANIFEST.txt`` is written after every other file of the package. Its header gives the run name (``run r35``),
+``MANIFEST.txt`` is written after every other file of the package. Its header gives the run name (``run r39``),
 which is ``unnamed`` when the make variable ``RUN`` is not set, and the commit of the checkout that built the package
 (``commit`` and the 40-digit id). The word ``modified`` follows the id when tracked files of the checkout differ from
 that commit. Files that git does not track, such as the build folder, do not count. A ``database`` line names the
@@ -189,7 +198,11 @@ netlist, without the backslash that escapes them there. For example::
     0 u_test.u_gradient_s.sum_q[21]$_DFF_P_ sg13g2_sdfrbpq_1
     1 u_test.u_gradient_s.carry_q[22]$_DFF_P_ sg13g2_sdfrbpq_1
 
-The chains of run r35 trace cleanly in both databases, with the same flops in the same order:
+The stitching step orders each chain by position, with a penalty of 100 um on each step between registers of
+different clock gates, so that a chain keeps to one gate tree where it can. The chains of run r38 have 684 such
+steps and 197.5 mm of scan wire between flops. They trace cleanly in the ECO database, exactly in the order of the
+stitching list. The frozen package of r38 has no chain file, and in r38 the frozen database was traced only by the
+script's selftest, which found all 8,503 flops in chains of the same lengths.
 
 =====  ==============  ===============  =====  ======
 Chain  Scan input      Scan output      Clock  Flops
@@ -204,7 +217,7 @@ Chain  Scan input      Scan output      Clock  Flops
 7      ``scan_in[7]``  ``scan_out[7]``  hclk   163
 =====  ==============  ===============  =====  ======
 
-The 8,503 flops of run r35 are 8,408 ``sg13g2_sdfrbpq_1`` and 95 ``sg13g2_sdfrbpq_2`` in the frozen netlist, and all
+The 8,503 flops of run r38 are 8,408 ``sg13g2_sdfrbpq_1`` and 95 ``sg13g2_sdfrbpq_2`` in the frozen netlist, and all
 are ``sg13g2_sdfrbpq_2`` in the ECO netlist.
 
 LEF abstract
@@ -267,16 +280,20 @@ refuses the models of r35's packages at every corner, the slow model given as th
 of ``kp_valid``, a set of models without the typical one, a group that matches no port and an arrival line that is not
 read.
 
-The largest difference between an arc and the latest arrival, in ps, on the r35 databases:
+The largest difference between an arc and the latest arrival on the databases of r38, in ps:
 
-=======  ===============  ================  ===============  ================
-Corner   Frozen, r35      Frozen,           ECO, r35         ECO,
-         package          corrected writer  package          corrected writer
-=======  ===============  ================  ===============  ================
-slow     +42.67           -0.01             +40.34           +0.01
-typ      +26.54           +0.01             +25.14           +0.01
-fast     +17.20           -0.01             +16.55           -0.01
-=======  ===============  ================  ===============  ================
+=======  ========  ========
+Corner   Frozen    ECO
+=======  ========  ========
+slow     +0.01     +0.01
+typ      +0.01     -0.01
+fast     +0.01     -0.01
+=======  ========  ========
+
+The ECO figures are those of the ECO package's report. The frozen package of r38 has no report, so its figures come
+from the same two scripts, ``scripts/report_output_spread.tcl`` and ``scripts/output_hold.py``, run in the four
+sessions of ``make output-spread`` on r38's frozen database and on the models in its package folder, with the
+report written outside the package. That run passed.
 
 A model has one clock-to-output table for each output and edge, and a chip tool uses it for the earliest arrival as
 well. A hold check at the chip against the fast model is therefore optimistic by the spread between the latest and
@@ -286,45 +303,55 @@ is driven from one flop on one branch of its clock tree, so its earliest and lat
 0.1 ps. The margin of a group is its largest spread, or its largest difference between the arc and the earliest
 arrival where an arc lies above the latest arrival, rounded up to the next 1 ps. The functional outputs are timed in
 mode ``func``, and ``scan_out`` in mode ``shift`` as well. With the sign-off's derate and input driver the spread is
-about 0.2 ns on the ``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
+0.13 to 0.16 ns on the ``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
 
-The figures are from the r35 databases with the corrected writer, in ps, at the fast corner and 15 fF. The chip needs
-no hold margin at the outputs of the frozen database and 1 ps at ``kp_*`` and ``scan_out`` of the ECO database.
+The figures are from the databases of r38, in ps, at the fast corner and 15 fF, those of the frozen database from
+the run described above. The chip needs no hold margin at the outputs of the frozen database. At the ECO database
+it needs 1 ps at ``kp_valid``, ``kp_data`` and the AHB-Lite outputs, and none at the others.
 
 ====================================  =====  ======  ===========  ======  ============
 Frozen database                       Mode   Spread  Arc above    Margin  Spread with
                                                      latest               derate
 ====================================  =====  ======  ===========  ======  ============
-``tile_ready``                        func   0.02    0.01         0       199.1
-``cand_ready``                        func   0.02    0.00         0       204.6
-``kp_valid``, ``kp_data``             func   0.02    0.01         0       199.1
-``hreadyout``, ``hresp``, ``hrdata``  func   0.01    0.01         0       59.9
-``scan_out``                          shift  0.03    0.02         0       212.9
-``scan_out``                          func   0.03    0.01         0       212.9
+``tile_ready``                        func   0.01    0.01         0       146.6
+``cand_ready``                        func   0.01    0.01         0       134.1
+``kp_valid``, ``kp_data``             func   0.02    0.01         0       153.0
+``hreadyout``, ``hresp``, ``hrdata``  func   0.01    0.01         0       58.6
+``scan_out``                          shift  0.02    0.01         0       155.0
+``scan_out``                          func   0.02    0.01         0       155.0
 ====================================  =====  ======  ===========  ======  ============
 
 ====================================  =====  ======  ===========  ======  ============
 ECO database                          Mode   Spread  Arc above    Margin  Spread with
                                                      latest               derate
 ====================================  =====  ======  ===========  ======  ============
-``tile_ready``                        func   0.01    0.00         0       192.1
-``cand_ready``                        func   0.01    0.00         0       203.4
-``kp_valid``, ``kp_data``             func   0.05    0.01         1       196.5
-``hreadyout``, ``hresp``, ``hrdata``  func   0.05    0.01         0       60.9
-``scan_out``                          shift  0.02    0.03         1       205.4
-``scan_out``                          func   0.02    0.01         0       205.4
+``tile_ready``                        func   0.01    0.01         0       137.5
+``cand_ready``                        func   0.01    0.00         0       127.1
+``kp_valid``, ``kp_data``             func   0.06    0.01         1       141.8
+``hreadyout``, ``hresp``, ``hrdata``  func   0.06    0.01         1       59.0
+``scan_out``                          shift  0.01    0.02         0       145.1
+``scan_out``                          func   0.01    0.01         0       145.1
 ====================================  =====  ======  ===========  ======  ============
 
-The figures below are from the hand-off views of run r31, at 15 fF on the output and for a rising clock and output.
+The insertion delays of the models and their arc from ``clk`` to ``kp_valid`` are given below for the packages of
+run r38, at 15 fF on the output and for a rising clock and output. The insertion delays leave out the input driver,
+as the models do.
 
 ========================================  =============  =============  =============
 Figure                                    slow           typical        fast
 ========================================  =============  =============  =============
-``clk`` insertion delay, min / max (ns)   2.594 / 3.908  1.651 / 2.472  1.127 / 1.685
-``clk`` to ``kp_valid`` (ns)              4.638          2.888          1.934
+``clk`` insertion delay, min / max (ns)
+frozen                                    1.304 / 2.591  0.836 / 1.649  0.580 / 1.129
+ECO                                       1.354 / 2.677  0.867 / 1.693  0.598 / 1.154
+``hclk`` insertion delay, min / max (ns)
+frozen                                    0.709 / 0.821  0.435 / 0.510  0.288 / 0.337
+ECO                                       0.738 / 0.859  0.452 / 0.531  0.297 / 0.348
+``clk`` to ``kp_valid`` (ns)
+frozen                                    3.609          2.219          1.443
+ECO                                       3.435          2.129          1.404
 ========================================  =============  =============  =============
 
-The die's bounding box in that database is 3033.12 x 2029.86 um.
+The die's bounding box in both databases is 3033.12 x 2029.86 um.
 
 Constraints
 -----------
@@ -336,13 +363,17 @@ places every port delay against the register whose clock arrival is nearest the 
 views and the SPEF of one corner, reads the mode's SDC with the tree marked as built, and writes it with
 ``write_sdc``. Each file holds plain SDC commands only, with the clocks propagated and each reference register named.
 
-The sign-off times every corner in a session of its own, so it chooses the reference register anew at each corner.
-On the frozen database of r33 and r35 that is a different register at every corner, and on ``clk`` the register of one
-corner lies 9 to 28 ps off the mean arrival of another. One file is therefore written for each mode and corner into
-``build/dundalk_kpr/handoff/``, ``dundalk_kpr_func.sdc`` and ``dundalk_kpr_shift.sdc`` for the slow corner and the
-same names with ``_typ`` and ``_fast`` for the other two. They differ only in the reference registers.
-``make handoff-sdc-eco`` writes the ECO database's files into ``build/dundalk_kpr_eco/handoff/`` with the updated
-cell libraries and the ECO's SPEF.
+The sign-off times every corner in a session of its own, so it chooses the reference register anew at each corner. On
+both databases of r38 the ``clk`` register is a different one at every corner, and the register of one corner lies 2
+to 25 ps (frozen) and 1 to 40 ps (ECO) off the mean ``clk`` arrival of another. On ``hclk`` the registers lie within 3
+ps of every corner's mean. One file is therefore written for each mode and corner into ``build/dundalk_kpr/handoff/``,
+``dundalk_kpr_func.sdc`` and ``dundalk_kpr_shift.sdc`` for the slow corner and the same names with ``_typ`` and
+``_fast`` for the other two. They differ only in the reference registers. ``make handoff-sdc-eco`` writes the ECO
+database's files into ``build/dundalk_kpr_eco/handoff/`` with the updated cell libraries and the ECO's SPEF.
+
+The offsets are computed from the late register arrivals in the clock tree reports of r38, divided by the 1.05 of the
+late derate to give the arrival midway between early and late that the helper uses. The mean arrivals found this way
+agree with those of the sign-off reports to 0.1 ps.
 
 ``scripts/check_sdc.py`` times every written file in plain OpenSTA on ``final.v``, as the chip will, and the source
 constraints in OpenROAD on ``final.odb``, one session for each file, mode and corner, with the Liberty views and the
@@ -357,18 +388,17 @@ Each target also runs a selftest, in which a copy of the slow corner's ``func`` 
 of ``kp_valid`` must fail with that port named. On the databases of r38 the written files and the source agree to
 0.000 ps at every port, in both modes, at every corner and in both databases.
 
-The worst slack of the written files, from ``make handoff-sdc`` and ``make handoff-sdc-eco`` on the databases of r35,
-in ns:
+The worst slack of the written files on the databases of r38, as the check reports it, in ns:
 
 =====  =======  ============  ===========  ==========  =========
 Mode   Corner   Setup frozen  Hold frozen  Setup ECO   Hold ECO
 =====  =======  ============  ===========  ==========  =========
-func   slow     +0.248        +0.079       +0.207      +0.080
-func   typ      +1.705        +0.080       +1.678      +0.063
-func   fast     +2.514        +0.050       +2.489      +0.032
-shift  slow     +22.936       +0.079       +22.689     +0.080
-shift  typ      +25.635       +0.080       +25.499     +0.063
-shift  fast     +27.157       +0.050       +27.082     +0.032
+func   slow     +0.2851       +0.0534      +0.2970     +0.0535
+func   typ      +1.7821       +0.0662      +1.7494     +0.0620
+func   fast     +2.5650       +0.0189      +2.5532     +0.0210
+shift  slow     +24.4517      +0.0534      +24.2555    +0.0537
+shift  typ      +26.5727      +0.0662      +26.4584    +0.0621
+shift  fast     +27.7867      +0.0189      +27.7177    +0.0210
 =====  =======  ============  ===========  ==========  =========
 
 Check
