@@ -3,12 +3,12 @@ Dundalk-KPR design review
 =========================
 
 The plan was checked against the requirements by working concrete cases through it, and every fault below was shown
-with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and rows O1
-to O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the
-routing of the strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review
-of the clock plan of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan
-chains, and row C8 from its release run. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang, medium for a budget or goal that fails
-without a change of plan, and low for a rare and bounded error.
+with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows B1 to B5 the budgets, and rows O1 to
+O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the routing of the
+strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review of the clock plan
+of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan chains, and row C8
+from its release run. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
+medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
    :header-rows: 1

@@ -124,13 +124,11 @@ SDC copies of the timing models and the check reports are written to ``handoff_l
 that the folder holds nothing but the package.
 
 The databases, netlists, SPEF files and scan chains of release 1.1 were built by run r38 (commit cc198c3). The
-release run r39 (commit e6705f4) reuses exactly these files, because their inputs are unchanged, so every figure of
-release 1.1 in these notes is read from r38. The ECO database of r38 signs off with the release bars under the
-updated kit, and its package passes its check. The frozen database of r38 meets every bar of the sign-off. Its
-report fails only the comparison with the recorded figures of release 1.0 (cell area and power), which were renewed
-from r38 afterwards. The frozen package of r38 stopped at its SDC check on a fault of the check, which e6705f4
-fixes, so that folder holds the LEF, the models and the SDC files but no manifest, copies, scan chain file or
-output hold report. Both packages of release 1.1 are completed by r39, whose results are not in these notes.
+release run r39 (commit e6705f4) reused them, because their inputs are unchanged, and built both packages again:
+each holds 17 files and its manifest (``run r39``, commit e6705f4), and each passes its check. Both databases sign
+off with the release bars in r39 (``runs/r39_release.rst``). The figures of release 1.1 in these notes are read from
+r38's files, which r39's packages contain unchanged, and the frozen package's output hold report of r39 gives the
+same margins.
 
 The late kit update costs the block no setup slack in r38. The sign-off reads +0.285 ns at the slow corner on the
 frozen database and +0.297 ns on the ECO database under the updated kit, a gain of 0.012 ns, against a cost of
@@ -290,10 +288,8 @@ typ      +0.01     -0.01
 fast     +0.01     -0.01
 =======  ========  ========
 
-The ECO figures are those of the ECO package's report. The frozen package of r38 has no report, so its figures come
-from the same two scripts, ``scripts/report_output_spread.tcl`` and ``scripts/output_hold.py``, run in the four
-sessions of ``make output-spread`` on r38's frozen database and on the models in its package folder, with the
-report written outside the package. That run passed.
+The figures are those of the output hold report in each package of r39 (``dundalk_kpr_output_hold.txt``), written
+by ``scripts/report_output_spread.tcl`` and ``scripts/output_hold.py`` in ``make output-spread``.
 
 A model has one clock-to-output table for each output and edge, and a chip tool uses it for the earliest arrival as
 well. A hold check at the chip against the fast model is therefore optimistic by the spread between the latest and
@@ -305,9 +301,9 @@ arrival where an arc lies above the latest arrival, rounded up to the next 1 ps.
 mode ``func``, and ``scan_out`` in mode ``shift`` as well. With the sign-off's derate and input driver the spread is
 0.13 to 0.16 ns on the ``clk`` outputs and 0.06 ns on the ``hclk`` outputs, almost all of it from the derate.
 
-The figures are from the databases of r38, in ps, at the fast corner and 15 fF, those of the frozen database from
-the run described above. The chip needs no hold margin at the outputs of the frozen database. At the ECO database
-it needs 1 ps at ``kp_valid``, ``kp_data`` and the AHB-Lite outputs, and none at the others.
+The figures are from the databases of r38 as packaged by r39, in ps, at the fast corner and 15 fF. The chip needs no
+hold margin at the outputs of the frozen database. At the ECO database it needs 1 ps at ``kp_valid``, ``kp_data`` and
+the AHB-Lite outputs, and none at the others.
 
 ====================================  =====  ======  ===========  ======  ============
 Frozen database                       Mode   Spread  Arc above    Margin  Spread with

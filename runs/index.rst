@@ -460,3 +460,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.019 (ECO +0.021)
      - 0
      - 0 (kit deck)
+   * - :doc:`r39_release`
+     - e6705f4
+     - release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on r38's databases; both configurations pass, both packages pass their check
+     - 42,108
+     - 1,075,823 cell area (sign-off)
+     - +0.285 (ECO +0.297)
+     - 0
+     - +0.019 (ECO +0.021)
+     - 0
+     - 0 (kit deck)

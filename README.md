@@ -10,61 +10,96 @@ L-shaped outline, with an AHB-Lite slave at 60 MHz for its thresholds, status an
 
 ![routed block](runs/overview.png)
 
-Routed block of run r35, drawn by `flow/overview.py` (`make overview`): SRAMs in blue, routing on Metal2 to Metal5
+Routed block of run r38, drawn by `flow/overview.py` (`make overview`): SRAMs in blue, routing on Metal2 to Metal5
 in grey, and pins (drawn enlarged) of the clocks, tile and candidate ports on the west edge in red, of the keypoint
 port on the notch's inner edges in orange, and of the AHB, test and scan ports on the south edge in green.
 
-Release 1.0 is commit 8ce63b0, built and signed off by run r35: `make signoff SIGNOFF_FLAGS=--release RUN=r35` from a
+Release 1.1 is commit e6705f4, built and signed off by run r39: `make signoff SIGNOFF_FLAGS=--release RUN=r39` from a
 clean checkout of that commit gives `SIGNOFF PASS` for the frozen block (`dundalk_kpr`) and for the ECO database
 under the late kit update (`dundalk_kpr_eco`), the project's own scripts pass, and both hand-off packages are built
-and pass their check (`runs/r35_release.rst`). Every figure below is from r35 unless the table says otherwise.
+and pass their check (`runs/r39_release.rst`). It recovers power and area on the clock network with the same
+function, floorplan, outline, pins and mission targets as release 1.0. Its flow stages and ECO database were built
+from synthesis by run r38 from a clean checkout of commit cc198c3, whose flow inputs equal those of e6705f4, and r39
+ran with a copy of r38's build folder, so make kept them and ran the sign-off, the own scripts and both packages
+again. r38 failed only the sign-off's record of its main figures and the SDC check of its frozen package, both
+faults of project files that later commits mend (`runs/r38_release.rst`). Release 1.0 stays commit 8ce63b0, signed
+off by run r35 (`runs/r35_release.rst`). Every figure below is from r38 and r39 unless the table says otherwise.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| iteration interval | at most 4 cycles | 4.000 cycles | r35, 8ce63b0 |
-| relocation loop | at most 28 cycles | 28 cycles | r35, 8ce63b0 |
-| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack +0.248 ns slow, +1.705 ns typical, +2.514 ns fast | r35, 8ce63b0 |
-| ECO margin | 150 ps of setup slack at the slow corner | +0.248 ns | r35, 8ce63b0 |
-| hold | met at the slow and fast corners | +0.079 ns slow, +0.080 ns typical, +0.050 ns fast | r35, 8ce63b0 |
-| late kit update | no banned cell, frozen items unchanged, same targets | 0 banned cells, frozen check passes; setup +0.207 ns slow, hold +0.032 ns fast; the update costs 0.041 ns of setup slack | r35 ECO, 8ce63b0 |
-| clock tree | SRAM clocks about 0.7 ns early at the slow corner | lead 0.56 to 1.05 ns; `clk` skew 0.892 ns | r35, 8ce63b0 |
-| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r35, 8ce63b0 |
-| cells | at most 62,000 (corrected size about 42,000) | 42,076 logic cells | r35, 8ce63b0 |
-| outline | die 6,156,000 to 6,157,600 um2, fixed at RTL freeze | 3033.12 x 2029.86 um, 6,156,809 um2 | r35, 8ce63b0 |
-| utilization | 53% over the L at floorplan; the flow's ceiling of 60% after routing | 52.97% at floorplan, 58.77% after routing | r35, 8ce63b0 |
-| routing | Metal1 to TopMetal1, no DRC or LVS error | Metal2 to TopMetal1, 0 router violations, 0 DRC markers, LVS clean | r35, 8ce63b0 |
-| kit's extra DRC rules | left out of a release at this size | 0 markers on the frozen and the ECO GDS | r31 and r33 ECO (same layout) |
-| density | left to the chip's fill | fails without fill: Metal1 to Metal5 4.3% to 20.6% against 35% | r31 (same layout) |
-| static IR drop | 3% per rail | 0.081% | r35, 8ce63b0 |
-| power | | 45.8 mW on the sustained workload | r35, 8ce63b0 |
-| scan | every flop on eight chains | 8,503 flops; shift simulation passes | r35, 8ce63b0 |
-| coverage and mutants | 90% of lines and branches; mutants caught | 100% of lines, 94.4% of branches; 90% of mutants caught | r35, 8ce63b0 |
+| iteration interval | at most 4 cycles | 4.000 cycles | r39, e6705f4 |
+| relocation loop | at most 28 cycles | 28 cycles | r39, e6705f4 |
+| core clock | 120 MHz at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | setup slack +0.285 ns slow, +1.782 ns typical, +2.565 ns fast | r39, e6705f4 |
+| ECO margin | 150 ps of setup slack at the slow corner | +0.285 ns | r39, e6705f4 |
+| hold | met at the slow and fast corners | +0.053 ns slow, +0.066 ns typical, +0.019 ns fast | r39, e6705f4 |
+| late kit update | no banned cell, frozen items unchanged, same targets | 0 banned cells, frozen check passes; setup +0.297 ns slow, hold +0.021 ns fast; the update gains 0.012 ns of setup slack (release 1.0: costs 0.041 ns) | r39 ECO, e6705f4 |
+| clock tree | SRAM clocks 0.7 +/- 0.1 ns early at the slow corner; `clk` skew at most 0.35 ns; latest `clk` arrival at most 2.8 ns | lead 0.44 to 0.75 ns; skew 0.802 ns (own report), 0.764 ns (sign-off); latest arrival 2.761 ns | r38, cc198c3 |
+| clock buffers | at most half of release 1.0's count and area (3,143 and 107,385 um2) | 1,497 buffers, 29,624 um2 | r38, cc198c3 |
+| hold cells | at most half of release 1.0's (1,344 frozen, 1,697 added by the ECO) | 605 frozen, 325 added by the ECO | r38, cc198c3 |
+| power | clock power at most 11.0 mW; total below release 1.0's (45.75 mW frozen, 46.92 mW ECO) | clock 7.19 mW, total 36.06 mW frozen; clock 7.44 mW, total 37.07 mW ECO | r39, e6705f4 |
+| SRAMs | ten 512 x 64 macros | 10, 1,501,024 um2 | r39, e6705f4 |
+| cells | at most 62,000 (corrected size about 42,000) | 42,076 logic cells | r39, e6705f4 |
+| outline | die 6,156,000 to 6,157,600 um2, fixed at RTL freeze | 3033.12 x 2029.86 um, 6,156,809 um2 | r39, e6705f4 |
+| utilization | 53% over the L at floorplan; the flow's ceiling of 60% after routing | 52.97% at floorplan, 56.78% after routing | r39, e6705f4 |
+| routing | Metal1 to TopMetal1, no DRC or LVS error | Metal2 to TopMetal1, 0 router violations, 0 DRC markers, LVS clean | r39, e6705f4 |
+| kit's extra DRC rules | left out of a release at this size | 0 markers on the frozen and the ECO GDS | r31 and r33 ECO (release 1.0 layout) |
+| density | left to the chip's fill | fails without fill: Metal1 to Metal5 4.3% to 20.6% against 35% | r31 (release 1.0 layout) |
+| static IR drop | 3% per rail | 0.10% | r39, e6705f4 |
+| scan | every flop on eight chains | 8,503 flops; shift simulation passes | r39, e6705f4 |
+| coverage and mutants | 90% of lines and branches; mutants caught | 100% of lines, 94.4% of branches; 90% of mutants caught | r39, e6705f4 |
+
+### Clock tree of release 1.1 against release 1.0
+
+Measured on the routed frozen database at the slow corner unless stated (`make clock-tree` and the sign-off).
+
+| Figure | Target | Release 1.0 (r35) | Release 1.1 (r38, r39) |
+|---|---|---|---|
+| `clk` flop skew, own report / sign-off | at most 0.35 ns | 0.937 / 0.892 ns | 0.802 / 0.764 ns |
+| latest `clk` flop arrival | at most 2.8 ns | 4.358 ns | 2.761 ns |
+| clock tree buffers, count and area | at most 1,571 and 53,691 um2 | 3,143, 107,382 um2 | 1,497, 29,624 um2 |
+| SRAM clock lead over the bank slice | 0.7 +/- 0.1 ns | 0.56 to 1.05 ns | 0.44 to 0.75 ns |
+| hold cells, frozen design | at most 672 | 1,344 | 605 |
+| hold cells added by the ECO | at most 848 | 1,697 (r33) | 325 |
+| sign-off `clock_power_mw`, frozen | at most 11.0 mW | 16.57 mW | 7.19 mW |
+| sign-off `power_mw`, frozen / ECO | below r35's | 45.75 / 46.92 mW | 36.06 / 37.07 mW |
+| setup slack, frozen / ECO | no lower than r35's | +0.248 / +0.207 ns | +0.285 / +0.297 ns |
+| hold slack, every corner, both modes | met | +0.050 ns worst | +0.019 ns worst (fast) |
 
 ## What is closed and what is open
 
-Closed: release 1.0 (r35) signs off both configurations with the release bars, and `signoff/pending` is empty. The
-frozen block passed before in r31, its clean rebuild r33 and the first release run r34, whose ECO failed the frozen
-check on a clock buffer that the committed exception list did not name (`runs/r34_release.rst`). The account of the
-runs up to r33 is in `runs/history.rst`, and every run has a record in `runs/`. The clock tree, its skew and the cost
-of the hold cells are analysed in `runs/clock_tree_diagnosis.rst` as the start of the next piece of work.
+Closed: release 1.1 signs off both configurations with the release bars in r39, with the clock tree of
+`doc/specification.rst` (built by `flow/clock_tree.tcl` and `flow/cts.tcl`), and release 1.0 stays signed off in
+r35. The clock plan was reviewed before the flow changed, and its findings are rows C1 to C8 of
+`doc/design_review.rst`. Rebuilds of one commit repeat exactly: the order of three repair buffers that changed
+between r33 and r35 came from sorting pin handles by memory address, and two builds of cc198c3 from different
+folders gave byte-equal databases, netlists and DEFs through routing (`runs/r36_rebuild_order.rst`). The hand-off
+models give the port arrival at 15 fF to within 0.01 ps at every corner, so the chip needs no hold margin for a
+fault of the views (`doc/integration.rst`). The clock buffer, hold cell, power, arrival and setup targets of the
+table above are met. The step that buffers a cell output over its capacitance limit repaired its first pin in r38.
 
-Open:
+Open (also in `signoff/pending`):
 
+* `clk` skew is 0.802 ns by the own report and 0.764 ns by the sign-off, against 0.35 ns. Three attempts, the stock
+  tree builder, its top tree over own gate trees, and the own tree level by level (`runs/r37_clock_tree_trials.rst`),
+  left the gate trees unbalanced against each other: a gate whose registers spread over 1.1 to 1.4 mm reaches them
+  up to 0.6 ns later than a compact gate, and padding the early gates would cost more buffers than the buffer target
+  leaves.
+* Six of the ten SRAM clock leads lie outside 0.7 +/- 0.1 ns (0.44 to 0.75 ns). The lead is set at the clock tree
+  stage on placement parasitics, and routing brings the slices 0.3 to 0.4 ns earlier than the macro branches. The read
+  paths meet setup. The lead is to be set again on the routed database.
+* Hold at the fast corner is met by +0.019 ns, less than release 1.0's +0.050 ns. The flow's own clock report reads
+  its worst hold paths from the `cand_data` and `tile_data` inputs 11 ps negative, where the sign-off reads them
+  positive; the difference was not traced.
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`). The
   chip's fill covers the block, and the filled block must be extracted and timed again at the chip
   (`doc/integration.rst`).
-* The Liberty models in r35's hand-off packages give clock-to-output arcs up to 17 ps late at the fast corner and
-  43 ps late at the slow corner. The flow now writes them to within 0.01 ps of the port arrivals (r35 databases with
-  the corrected writer), and the next release run replaces the packages.
-* Rebuilds can name three repair buffers on SRAM read-data nets in a different order (r34 and r35 against r33), and
-  the ECO's repair then differs a little. The ECO writes the frozen check's exception list for that reason.
 * A shared tie cell stays where global placement put it, so its net averages 202 um of wire.
-* The buffer that the post-route and ECO rounds put beside a cell output over its capacitance limit has not yet had a
-  pin to repair.
 * The global router writes its congestion reports through a stale pointer to the file name. The flow holds each name
   for the whole session, and `make signoff` fails if a session leaves a file in the working directory.
+
+The account of the runs up to r33 is in `runs/history.rst`, and every run has a record in `runs/`.
 
 ## Tools and use
 
@@ -79,6 +114,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Py
 | `make signoff` | the whole flow, the sign-off command and the project's own scripts, both hand-off packages, and the late kit update's ECO with its sign-off (`SIGNOFF_FLAGS=--release` for a release, `RUN=` names the run in the packages) |
 | `make handoff`, `make handoff-eco` | the hand-off package of the frozen and of the ECO database, with its check (`doc/integration.rst`) |
 | `make eco`, `make signoff-eco` | the late kit update's ECO on the signed-off database, and its sign-off |
+| `make clock-tree`, `make clock-tree-eco` | the clock tree report of each database at three corners |
 | `make drc-extra` | the kit's extra DRC rules and density rules on the routed block |
 | `make overview` | the picture above, from the routed database |
 
