@@ -6,6 +6,10 @@ Dundalk-KPR has three valid/ready ports on the core clock ``clk`` (tile write, c
 AHB-Lite slave on ``hclk``, and the scan ports. Every data input enters a flop at the block boundary and every
 output comes straight from a flop. The valid and ready inputs may gate the enable of the capturing flop.
 
+This specification covers two revisions. Revision A0 is the base layout. Revision A1 is made from it by a change
+of Metal1 to Metal3 and Via1 to Via2 alone, and differs at the ports only in the registers ID, STATUS and
+KEYPOINTS. Every difference is marked with its revision, and everything else holds for both.
+
 
 Ports
 =====
@@ -228,7 +232,7 @@ Bits       Field            Meaning
 =========  ===============  ==================================================================
 
 Keypoints leave in the order in which their tests complete, not in candidate order. The arithmetic that gives each
-field is given in the specification.
+field is given in the specification. In A1 the register KEYPOINTS counts the transfers on this port.
 
 
 Ring phase and fixed delays
@@ -290,8 +294,8 @@ Registers are 32-bit words at ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are 
    * - ``0x000``
      - ID
      - RO
-     - ``0x4B505231``
-     - block identifier
+     - A0 ``0x4B505231``, A1 ``0x4B505232``
+     - block identifier and revision
    * - ``0x004``
      - CONTRAST
      - RW
@@ -304,17 +308,19 @@ Registers are 32-bit words at ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are 
      - [15:0] edge-ratio threshold, unsigned 8.8 fixed point, (r + 1)\ :sup:`2` / r
    * - ``0x00C``
      - STATUS
-     - RW1C [0], RO [3:1]
+     - RW1C [0], RO [4:1]
      - see fields
      - [0] tile error, sticky, written 1 clears it, reset 0 by either reset.
        [1] block in REFINE.
        [2] threshold push requested or in progress, 1 after ``hresetn`` until the first push completes.
        [3] core in reset.
+       [4] A1: keypoint offered (``kp_valid``). A0: reads 0.
    * - ``0x010``
      - KEYPOINTS
      - RO
      - 0 (core reset)
-     - [15:0] keypoints written to the output FIFO since the core reset, modulo 65,536
+     - [15:0] A0: keypoints written to the output FIFO since the core reset, modulo 65,536.
+       A1: keypoints transferred on the keypoint port since the core reset, modulo 65,536
    * - ``0x014``
      - DROPS
      - RO
@@ -325,6 +331,19 @@ Registers are 32-bit words at ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are 
 STATUS bits 1 and 3 and the two counters are taken from the core domain through synchronizers. A read returns the
 core's state of at most four ``hclk`` cycles earlier. An AHB reset clears STATUS[0] but not the counters. While
 STATUS[3] is 1, STATUS[0] and the counters read 0.
+
+In A0, KEYPOINTS counts a keypoint when it is written to the output FIFO, so it runs ahead of the keypoint port
+while ``kp_ready`` is 0. In A1 it counts a transfer (``kp_valid`` and ``kp_ready`` both 1 at a rising ``clk``
+edge), so it equals the number of keypoints that the descriptor block has received and stays where it is while
+the FIFO fills. The count is taken from a flag that the output FIFO registers at the transfer edge, not from the
+``kp_ready`` port. The core's count includes a transfer from the second rising ``clk`` edge after the transfer
+edge, and a read then returns it within four ``hclk`` cycles, as for the other counters.
+
+STATUS[4] (A1) is ``kp_valid`` taken to ``hclk`` through a two-flop synchronizer that the AHB reset clears, and
+it reads 0 while STATUS[3] is 1. Counted from the first rising ``hclk`` edge after ``kp_valid`` changes, a read
+whose address phase ends at the first or second edge returns the old value, one that ends at the third edge
+returns either value, and one that ends at the fourth or a later edge returns the new value. A ``kp_valid`` pulse
+shorter than two ``hclk`` cycles may be missed.
 
 AHB-Lite responses
 ------------------
@@ -410,6 +429,10 @@ Requests that meet
      - It is taken normally. Writes to CONTRAST or EDGE are pushed once the core is out of reset.
    * - a read of STATUS, KEYPOINTS or DROPS in the ``hclk`` cycle in which the core reset asserts
      - Each bit returns its value before the reset or its cleared value.
+   * - a read of KEYPOINTS (A1) in the ``hclk`` cycle in which a transfer is counted
+     - It returns the count before or after the transfer, never another value.
+   * - a read of STATUS[4] (A1) while ``kp_valid`` changes
+     - It returns the old or the new value, as given under Registers.
    * - a write of 1 to STATUS[0] in the cycle in which a new tile error arrives
      - The bit stays set.
    * - a read right after a write to the same register

@@ -520,13 +520,28 @@ specification.
 ============  ==========  ==========================================================
 Offset        Name        Function
 ============  ==========  ==========================================================
-``0x000``     ID          block identifier
+``0x000``     ID          block identifier and revision
 ``0x004``     CONTRAST    contrast threshold
 ``0x008``     EDGE        edge-ratio threshold
-``0x00C``     STATUS      tile error, phase, push in progress, core in reset
-``0x010``     KEYPOINTS   keypoints written to the output FIFO since the core reset
+``0x00C``     STATUS      tile error, phase, push in progress, core in reset, keypoint
+                          offered (A1)
+``0x010``     KEYPOINTS   keypoints written to the output FIFO (A0) or transferred on the
+                          keypoint port (A1) since the core reset
 ``0x014``     DROPS       candidates dropped since the core reset
 ============  ==========  ==========================================================
+
+Revision A1 changes three points of the register slave, each small enough to be made on Metal1 to Metal3 with
+spare cells (see "Metal-only revision"):
+
+* ID reads ``0x4B505232`` in place of ``0x4B505231``.
+* The keypoint counter's increment is the output FIFO's registered transfer flag ``kp_release_q`` (loaded with
+  ``kp_valid & kp_ready`` at every ``clk`` edge, and already used to return output credits) in place of the FIFO
+  write ``kp_push``. The counter flops therefore stay behind a register and do not become port registers of
+  ``kp_ready``.
+* ``kp_valid`` is taken to ``hclk`` by a two-flop synchronizer (``u_ahb.u_kp_valid_sync``, cleared by the AHB
+  reset) and read as STATUS[4], gated by the synchronized core reset like the other core bits.
+
+The RTL of A1 is kept as a patch of A0's RTL, so that A0's sources and flow stay as they are.
 
 
 Clocks and modes

@@ -362,6 +362,23 @@ def run(tile, candidate_words, thr_contrast, thr_edge):
     return outcomes, keypoints
 
 
+# register slave of each revision
+BLOCK_ID = {"A0": 0x4B505231, "A1": 0x4B505232}
+
+
+def keypoint_count(revision, written, transferred):
+    # KEYPOINTS once the counts have settled; A1 counts transfers on the keypoint port
+    count = written if revision == "A0" else transferred
+    return count % 65536
+
+
+def status_word(revision, tile_error, refine, push_busy, core_in_reset, kp_valid):
+    if core_in_reset:
+        return 1 << 3 | push_busy << 2 | refine << 1
+    offered = kp_valid if revision == "A1" else 0
+    return offered << 4 | push_busy << 2 | refine << 1 | tile_error
+
+
 def quadratic_neighborhood(peak, curvature, offset):
     def value(dx, dy, ds):
         terms = [c * (d - o) ** 2 for c, d, o in zip(curvature, (dx, dy, ds), offset)]
@@ -488,6 +505,16 @@ def self_test():
 
     # beat round trip
     check("beat round trip", as_samples(beats_from_samples(tile)), tile)
+
+    # registers of both revisions
+    check("id A0", BLOCK_ID["A0"], 0x4B505231)
+    check("id A1", BLOCK_ID["A1"], 0x4B505232)
+    check("keypoints A0 with kp_ready low", keypoint_count("A0", 12, 0), 12)
+    check("keypoints A1 with kp_ready low", keypoint_count("A1", 12, 0), 0)
+    check("keypoints A1 wrap", keypoint_count("A1", 65537, 65537), 1)
+    check("status A0 offered", status_word("A0", 0, 1, 0, 0, 1), 0x2)
+    check("status A1 offered", status_word("A1", 0, 1, 0, 0, 1), 0x12)
+    check("status A1 core reset", status_word("A1", 1, 0, 1, 1, 1), 0xC)
 
     # the checker itself must notice a wrong value
     mismatch_seen = not check("deliberate mismatch", solution.o_x, solution.o_x + 1)
