@@ -664,6 +664,9 @@ Clock-domain crossings
    * - keypoint and drop counts
      - ``clk`` to ``hclk``
      - 16-bit Gray code through two flops
+   * - keypoint offered (A1 only)
+     - ``clk`` to ``hclk``
+     - level through two spare flops (STATUS[4])
 
 A Gray-coded count must change by at most one in a ``clk`` cycle. Up to three drops can occur in one cycle (an
 out-of-range removal, a decision drop and a test drop), so the surplus is held and counted in later cycles.
@@ -961,6 +964,89 @@ rows have room for the wider cells, which legalization places with the unchanged
 setup to a margin of 150 ps at the slow corner. This margin is an estimate of the slowdown that 10% more wire
 capacitance causes on a path of about 7.8 ns, of which wire load is taken to cause at most 1.5 ns, and the ECO run
 measures the slack actually lost.
+
+
+Metal-only revision
+===================
+
+Revision A1 is made from the base of release 1.2 (revision A0) by changing Metal1 to Metal3 and Via1 to Via2
+alone. Every other mask of A0 is reused, so A1 costs the chip five reticles. The change uses only the spare cells
+that A0 carries (see "Spare cells"), and no cell is added, removed or moved.
+
+Start
+-----
+
+A1 starts from the database of the late kit update's ECO on A0 (``build/dundalk_kpr_eco/final.odb``), because
+that is the layout whose masks are made, and it is timed and signed off under the updated kit. A0's own RTL, flow
+and ECO scripts stay as they are, so make still rebuilds A0. A1's RTL and testbench differences are patches in
+``eco/`` that make applies to copies under ``build/a1/``, and the second design file ``design_a1.json`` names the
+copies.
+
+Patch
+-----
+
+No tool computes a functional patch, so the patch is derived by script from a synthesis of A1:
+
+1. A1's RTL is synthesized with the flow's own synthesis script and settings into the reference netlist of A1's
+   sign-off.
+2. The combinational logic of both netlists is simulated on the same random values of register outputs, macro
+   outputs and ports (64 patterns a word, with ``scan_en`` and ``test_mode`` at 0). Registers are matched by name,
+   and every register input and output port whose function differs is a changed point. A register that A1 has and
+   A0 lacks is a new point.
+3. Each changed point is first tried as a rewire: an input pin in its cone that, moved onto a net that A0 already
+   has, gives A1's function. Otherwise the part of A1's cone above the nearest nets whose functions A0 already has
+   is mapped onto spare kinds. A new register takes a spare flop of its own clock.
+4. The spares are found by query, nearest first to the pins they drive and read. Their inputs are taken off the
+   tie net, and the patch is connected.
+
+For the three points of A1 the plan expects the following, which the derivation must confirm:
+
+===============================  ==========================================================  ==================
+Point                            Patch                                                       Spares
+===============================  ==========================================================  ==================
+KEYPOINTS increment              the counter's increment input moves from the FIFO write      none
+                                 onto ``u_outfifo.kp_release_q``
+ID bits 1 and 0                  bit 1 of the read-data register gets the ID select ORed       about 2 gates
+                                 in and bit 0 loses it
+STATUS[4]                        two flops on ``hclk`` from a group in the AHB region, their  2 flops, about 3
+                                 reset pins onto the AHB reset, and the select of STATUS,       gates
+                                 the second flop and the core-reset bit combined into bit 4
+===============================  ==========================================================  ==================
+
+The synchronizer's input comes from ``u_outfifo.kp_valid_q``, which stands at (1031, 1168) um in run r38, and
+the ``hclk`` spare flops stand with the AHB synchronizers near (700, 155) um, about 1.34 mm of Manhattan distance
+away. The crossing has no timing requirement beyond the existing clock groups. A wire of that length adds about
+260 fF (0.17 to 0.18 fF/um on Metal2 and Metal3, plus the update's 10%), which is within the flop's 0.6 pF limit
+but would add several hundred picoseconds to the path from ``kp_valid_q`` to the ``kp_valid`` port. The
+synchronizer's input is therefore taken through a spare buffer in the group nearest ``kp_valid_q``, which adds
+only its input pin to the port net. The antenna rule allows 200 times the gate area of Metal1 to Metal3 on a net
+before its driver joins it, 21.8 um\ :sup:`2` for the 0.109 um\ :sup:`2` data input of a flop, which is about
+110 um of minimum-width Metal2. The router joins the driver early enough where it can, and its antenna check runs
+on the rerouted nets. A rerouted net that still fails gets a spare buffer next to its input.
+
+Routing and masks
+-----------------
+
+The nets rerouted are those whose pins change: the nets of the patch, the tie nets that lose a spare input, and
+the existing nets that gain or lose a load. The router moves wires beside the ones it is given, and a FIXED wire
+does not hold it. The changed nets are therefore routed in a scratch session read from the DEF, in which every
+other net is held as special wiring, with signal routing limited to Metal1 to Metal3. Their wiring is then put
+into A1's DEF in place of the old, and the rest of the DEF is A0's.
+
+Checks
+------
+
+* The sign-off configuration ``signoff/dundalk_kpr_a1.toml`` under the updated kit: equivalence with the synthesis
+  of A1, the RTL check against A1's RTL, the patched testbench on RTL and netlist, coverage and mutants, crossings
+  with the new synchronizer, no banned cell, and a frozen check against the kit-update database that keeps ports,
+  outline, pins, pin order, placement and the base layers, and holds Via3, Metal4, Via4, Metal5, TopVia1 and
+  TopMetal1 through its layers.
+* The project's own layer-by-layer comparison of A1's GDS with the kit-update GDS, which fails on any differing
+  layer outside Metal1 to Metal3 and Via1 to Via2.
+* A net-by-net comparison of A1's DEF with the kit-update DEF, which fails on any held net whose wiring differs.
+* Timing at every corner, with the slack that A1 costs beside the kit update's. The rewired paths are short, so
+  hold at the fast corner can fail on a path that gains no wire. A spare buffer then goes on the path. The updated
+  kit's 10% extra wire capacitance is in A1's extraction, since A1 is extracted with the updated rules.
 
 
 Verification
