@@ -481,7 +481,8 @@ clock-tree-eco: clock-tree-selftest
 	$(CLOCK_TREE_SUMMARY) --build $(ECO_DIR) --frozen $(BUILD_DIR)/clock_tree_slow.tsv \
 	    --output $(ECO_DIR)/clock_tree.txt > /dev/null
 
-# the summary must pass on the small case and reject a line that it cannot read and a session without its end mark
+# the summary must pass on the small case and reject a line that it cannot read, a session without its end mark and
+# port delays that refer to a register other than the one nearest the mean arrival
 clock-tree-selftest:
 	@mkdir -p $(BUILD_DIR)
 	$(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --output $(BUILD_DIR)/clock_tree_selftest.txt > /dev/null
@@ -493,6 +494,10 @@ clock-tree-selftest:
 	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
 	    echo "error: the summary accepts a session without its end mark"; exit 1; fi
 	grep -F "no end mark" $(BUILD_DIR)/clock_tree_selftest.log
+	if $(CLOCK_TREE_SUMMARY) --build $(CLOCK_TREE_CASES) --fast $(CLOCK_TREE_CASES)/early_reference.tsv \
+	    --output $(BUILD_DIR)/clock_tree_selftest.txt 2> $(BUILD_DIR)/clock_tree_selftest.log; then \
+	    echo "error: the summary accepts a port delay reference away from the mean"; exit 1; fi
+	grep -F "is nearest the mean arrival" $(BUILD_DIR)/clock_tree_selftest.log
 
 # resolved constraints of the hand-off
 # each mode's SDC is written with the port delays resolved on the final database, one file a corner (the slow

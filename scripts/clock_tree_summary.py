@@ -17,6 +17,7 @@ FIELDS = {
     "cells": 5,
     "hold_cell": 3,
     "power": 7,
+    "reference": 6,
     "hold_path": 11,
     "hold_cell_path": 6,
     "end": 1,
@@ -35,6 +36,7 @@ class Corner:
         self.hold_cell_paths = {}
         self.clock_pins = {}
         self.regions = {}
+        self.references = {}
 
 
 def fail(message):
@@ -88,6 +90,9 @@ def read_corner(path, expected):
                 data.hold_cells[fields[1]] = fields[2]
             elif tag == "power":
                 data.power[fields[1]] = [int(fields[2])] + [float(value) for value in fields[3:]]
+            elif tag == "reference":
+                _, clock, pin, arrival, mean, nearest = fields
+                data.references[clock] = dict(pin=pin, arrival=float(arrival), mean=float(mean), nearest=nearest)
             elif tag == "hold_path":
                 (_, rank, start, end, slack, launch_pin, launch, capture_pin, capture, clock, hold_cells) = fields
                 data.hold_paths.append(dict(rank=int(rank), start=start, end=end, slack=float(slack),
@@ -109,9 +114,16 @@ def read_corner(path, expected):
                           ("regions", len(data.regions) != 3), ("clock pins", set(data.clock_pins) != {"clk", "hclk"}),
                           ("clock tree stages", not data.stages), ("hold cells", not data.hold_cells),
                           ("power", set(data.power) != {"hold", "clock_tree", "all"}),
+                          ("port delay references", set(data.references) != {"clk", "hclk"}),
                           ("ten hold paths", len(data.hold_paths) != 10)):
         if missing:
             fail(f"{path}: no {name}")
+    # a reference picked before the parasitics were read is not the register nearest the mean, and shifts the hold
+    # slack of every port path of its clock
+    for clock, reference in sorted(data.references.items()):
+        if reference["pin"] != reference["nearest"]:
+            fail(f"{path}: port delays of {clock} refer to {reference['pin']} at {reference['arrival']:.4f} ns, "
+                 f"but {reference['nearest']} is nearest the mean arrival {reference['mean']:.4f} ns")
     if expected == "fast" and set(data.hold_cell_paths) != set(data.hold_cells):
         fail(f"{path}: {len(data.hold_cell_paths)} hold cell paths for {len(data.hold_cells)} hold cells")
     for clock in ("clk", "hclk"):
@@ -306,6 +318,14 @@ def report(paths, frozen_path):
                          f"{(internal + switching) * 1e3:.3f}", f"{100 * (internal + switching) / (whole[1] + whole[2]):.2f}"])
     table(lines, "power; dynamic power is vectorless (OpenSTA's default activity), not the sign-off's workload",
           ["corner", "group", "cells", "leakage_uW", "leakage_pct", "dynamic_mW", "dynamic_pct"], rows)
+
+    # port delay references
+    rows = []
+    for corner in CORNERS:
+        for clock, reference in sorted(corners[corner].references.items()):
+            rows.append([corner, clock, f"{reference['arrival']:.3f}", f"{reference['mean']:.3f}", reference["pin"]])
+    table(lines, "port delay references: the register nearest the mean arrival, both midway between early and late",
+          ["corner", "clock", "arrival_ns", "mean_ns", "register"], rows)
 
     # worst hold paths at the fast corner
     rows = []

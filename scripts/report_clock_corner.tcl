@@ -23,8 +23,9 @@ foreach lib $libs {
     read_liberty -corner $corner $lib
 }
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 # the routed block's extraction, with the corner's capacitance scaling (nominal at the typical corner)
+# it is read ahead of the constraints, which pick their port delay reference from the clock arrivals as they are read
 read_spef [expr {$corner eq "typ" ? "$build/8_route.spef" : "$build/8_route.$corner.spef"}]
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 report_clocks $macro_name $bank_slice_pattern $build/clocks_$corner.txt

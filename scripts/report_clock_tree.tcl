@@ -32,8 +32,10 @@ foreach lib $libs {
     read_liberty -corner $corner $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# the parasitics are read before func.sdc, which picks its port delay reference from the clock arrivals as it is
+# read. Picked on unloaded wires, the reference was 31 ps early at the fast corner of r38 and every input hold 30 ps low.
 read_spef [expr {$corner eq "typ" ? "$build/$spef.spef" : "$build/$spef.$corner.spef"}]
+read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 set output $build/clock_tree_$corner.tsv
@@ -250,6 +252,22 @@ foreach group {hold clock_tree} {
 }
 puts $stream [join [list power all [llength [get_cells *]] {*}[lmap value [lrange [sta::design_power $scene] 0 3] \
     {format %.6e $value}]] \t]
+
+# reference registers of the port delays
+# the summary checks that the register the constraints picked is still the one nearest the mean on the timed design
+set picked [array names ::clock_arrival::chosen]
+foreach clock {clk hclk} {
+    set keys [lsearch -all -inline -glob $picked $clock,*]
+    if {[llength $keys] != 1} {
+        error "expected one port delay reference of $clock, found [llength $keys]"
+    }
+    set pin $::clock_arrival::chosen([lindex $keys 0])
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]
+    set mean [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
+    set nearest [get_full_name [lindex [at_mean_arrival $clock] end]]
+    puts $stream [join [list reference $clock [get_full_name $pin] [nanoseconds $arrival] [nanoseconds $mean] \
+        $nearest] \t]
+}
 
 # worst hold paths
 # the launch clock is the early arrival at the launching clock pin, and the capture clock the late one, as the check
