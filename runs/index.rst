@@ -470,3 +470,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.019 (ECO +0.021)
      - 0
      - 0 (kit deck)
+   * - :doc:`r41_input_hold_trace`
+     - d784291 with the clock report fix, on r38's databases
+     - clock tree reports only; port delay reference chosen after the parasitics, as in the sign-off
+     - as r38
+     - as r38
+     - not reported
+     - not reported
+     - +0.019 fast (ECO +0.021), was -0.011 (ECO -0.014) in the clock report
+     - as r38
+     - as r38

@@ -89,9 +89,10 @@ Open (also in `signoff/pending`):
 * Six of the ten SRAM clock leads lie outside 0.7 +/- 0.1 ns (0.44 to 0.75 ns). The lead is set at the clock tree
   stage on placement parasitics, and routing brings the slices 0.3 to 0.4 ns earlier than the macro branches. The read
   paths meet setup. The lead is to be set again on the routed database.
-* Hold at the fast corner is met by +0.019 ns, less than release 1.0's +0.050 ns. The flow's own clock report reads
-  its worst hold paths from the `cand_data` and `tile_data` inputs 11 ps negative, where the sign-off reads them
-  positive; the difference was not traced.
+* Hold at the fast corner is met by +0.019 ns, less than release 1.0's +0.050 ns. The flow's own clock report of r38
+  and r39 read the worst paths from the `cand_data` and `tile_data` inputs 11 ps negative, because it read the
+  constraints before the parasitics and so chose another port delay reference. It now agrees with the sign-off at
+  every hold endpoint (`runs/r41_input_hold_trace.rst`).
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`). The
   chip's fill covers the block, and the filled block must be extracted and timed again at the chip
   (`doc/integration.rst`).
