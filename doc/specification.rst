@@ -990,14 +990,24 @@ No tool computes a functional patch, so the patch is derived by script from a sy
 1. A1's RTL is synthesized with the flow's own synthesis script and settings into the reference netlist of A1's
    sign-off.
 2. The combinational logic of both netlists is simulated on the same random values of register outputs, macro
-   outputs and ports (64 patterns a word, with ``scan_en`` and ``test_mode`` at 0). Registers are matched by name,
-   and every register input and output port whose function differs is a changed point. A register that A1 has and
-   A0 lacks is a new point.
+   outputs and ports, with ``scan_en`` and ``test_mode`` at 0. A register decode is met by one random pattern in
+   4,096, so at least 65,536 patterns are simulated, half of them with the AHB address-phase registers set to a
+   mapped offset. Registers are matched by name, and every register input and output port whose function differs
+   is a changed point. A register that A1 has and A0 lacks is a new point. The simulation only proposes the
+   points, and the sign-off's equivalence check of A1 proves the result.
 3. Each changed point is first tried as a rewire: an input pin in its cone that, moved onto a net that A0 already
    has, gives A1's function. Otherwise the part of A1's cone above the nearest nets whose functions A0 already has
    is mapped onto spare kinds. A new register takes a spare flop of its own clock.
-4. The spares are found by query, nearest first to the pins they drive and read. Their inputs are taken off the
-   tie net, and the patch is connected.
+4. The spares are found by query, nearest first to the pins they drive and read, by the length of a path on
+   Metal1 to Metal3 around the macros. Hold at the fast corner is timed for each candidate before it is taken,
+   because a spare buffer adds only about 45 ps there. A wire detour on Metal2 and Metal3 is the first hold fix,
+   then spare buffers and inverter pairs.
+5. A spare's dont_touch is cleared while its pins are connected and set again after, since OpenDB refuses to
+   connect a dont_touch instance (ODB-0369, ODB-0370). Its inputs are taken off the tie net, an unused input of a
+   used spare stays on a tie of the non-controlling value, and the spares keep their names, so that the frozen
+   placement check sees no cell removed or added. The equivalence check pairs a spare flop with its register of
+   A1 by function. If it cannot, the two flops are renamed to A1's register names and listed under the frozen
+   check's exceptions with that reason.
 
 For the three points of A1 the plan expects the following, which the derivation must confirm:
 
@@ -1013,25 +1023,38 @@ STATUS[4]                        two flops on ``hclk`` from a group in the AHB r
                                  the second flop and the core-reset bit combined into bit 4
 ===============================  ==========================================================  ==================
 
-The synchronizer's input comes from ``u_outfifo.kp_valid_q``, which stands at (1031, 1168) um in run r38, and
-the ``hclk`` spare flops stand with the AHB synchronizers near (700, 155) um, about 1.34 mm of Manhattan distance
-away. The crossing has no timing requirement beyond the existing clock groups. A wire of that length adds about
-260 fF (0.17 to 0.18 fF/um on Metal2 and Metal3, plus the update's 10%), which is within the flop's 0.6 pF limit
-but would add several hundred picoseconds to the path from ``kp_valid_q`` to the ``kp_valid`` port. The
-synchronizer's input is therefore taken through a spare buffer in the group nearest ``kp_valid_q``, which adds
-only its input pin to the port net. The antenna rule allows 200 times the gate area of Metal1 to Metal3 on a net
-before its driver joins it, 21.8 um\ :sup:`2` for the 0.109 um\ :sup:`2` data input of a flop, which is about
-110 um of minimum-width Metal2. The router joins the driver early enough where it can, and its antenna check runs
-on the rerouted nets. A rerouted net that still fails gets a spare buffer next to its input.
+The synchronizer's input comes from ``u_outfifo.kp_valid_q``. In run r38 the output FIFO's flops stand in the
+hub at about (1031, 1168) um, 475 um west of the re-entrant corner, and the ``hclk`` spare flops stand with the
+AHB synchronizers near (700, 155) um, about 1.34 mm of Manhattan distance away. The crossing has no timing
+requirement beyond the existing clock groups, and the two stages stand in one group, within 50 um, with a whole
+``hclk`` cycle (16.7 ns) to settle. A wire of that length adds about 290 fF at the slow corner (0.17 to 0.18
+fF/um on Metal2 and Metal3, the update's 10% and the flow's 12% derate), which is within the 0.6 pF limit of
+``sg13g2_sdfrbpq_2`` but would add several hundred picoseconds to the path from ``kp_valid_q`` to the
+``kp_valid`` port, the port with the least time inside the block. The synchronizer's input is therefore taken
+through a spare buffer. Its stub still loads the port net, about 20 to 39 fF for a group 94 to 178 um away, or
+50 to 90 ps at the slow corner, so the buffer is taken from the group nearest to the existing ``kp_valid``
+wiring, and the keypoint port is timed at the slow corner under the update before the tap is accepted.
+
+The antenna rule allows 200 times the gate area of Metal1 to Metal3 on a net before its driver joins it,
+21.8 um\ :sup:`2` for the 0.109 um\ :sup:`2` data input of a flop, which is about 110 um of minimum-width
+Metal2. Metal2 is the only upright layer of the three, so a long north-south leg that reaches its driver only
+through Metal3 fails, and a spare buffer at the input sees the same leg. The route therefore joins each input to
+Metal3 within 100 um and its driver on Metal2 or below. The router's antenna check runs on the rerouted nets, and
+a net that still fails takes the group's spare antenna diode (``sg13g2_antennanp``).
 
 Routing and masks
 -----------------
 
 The nets rerouted are those whose pins change: the nets of the patch, the tie nets that lose a spare input, and
-the existing nets that gain or lose a load. The router moves wires beside the ones it is given, and a FIXED wire
-does not hold it. The changed nets are therefore routed in a scratch session read from the DEF, in which every
-other net is held as special wiring, with signal routing limited to Metal1 to Metal3. Their wiring is then put
-into A1's DEF in place of the old, and the rest of the DEF is A0's.
+the existing nets that gain or lose a load. An existing net may have wiring on Metal4 and Metal5, so it is never
+routed again as a whole. Every existing shape is kept, a new load gets a branch on Metal1 to Metal3 from its pin to
+the nearest shape of the net on those layers, and a load taken off loses only its own stub. The router moves wires
+beside the ones it is given, and a FIXED wire does not hold it. The branches are therefore routed in a scratch
+session read from the DEF, in which every other wire is held as special wiring, with signal routing limited to
+Metal1 to Metal3, and their wiring is then added to A1's DEF. The rest of the DEF is A0's.
+
+The block carries no metal fill, which the chip adds (see the integration notes), and its filler cells are base
+layers, so A1 neither removes nor adds fill.
 
 Checks
 ------
@@ -1043,10 +1066,14 @@ Checks
   TopMetal1 through its layers.
 * The project's own layer-by-layer comparison of A1's GDS with the kit-update GDS, which fails on any differing
   layer outside Metal1 to Metal3 and Via1 to Via2.
-* A net-by-net comparison of A1's DEF with the kit-update DEF, which fails on any held net whose wiring differs.
+* A net-by-net comparison of A1's DEF with the kit-update DEF, which fails on any held net whose wiring differs
+  and on any shape of a changed net on Via3 or above that is not kept.
+* ``scripts/check_spares.py`` on A1 with the list of spares used, which fails unless every other spare is
+  unchanged and every unused input of a used spare stays tied.
 * Timing at every corner, with the slack that A1 costs beside the kit update's. The rewired paths are short, so
-  hold at the fast corner can fail on a path that gains no wire. A spare buffer then goes on the path. The updated
-  kit's 10% extra wire capacitance is in A1's extraction, since A1 is extracted with the updated rules.
+  hold at the fast corner can fail on a path that gains no wire. A detour or spare buffers then go on the path.
+  The updated kit's 10% extra wire capacitance is in A1's extraction, since A1 is extracted with the updated
+  rules.
 
 
 Verification
