@@ -535,3 +535,34 @@ handoff-sdc: $(BUILD_DIR)/final.gds
 
 handoff-sdc-eco: $(ECO_DIR)/final.gds
 	$(call handoff_sdc,$(ECO_DIR),final,HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR),--kit-dir $(KIT_UPDATE_DIR))
+
+# revision A1
+# A1's RTL and bench are patches on copies under build/a1, so that the frozen sources still build A0
+.PHONY: a1-sources a1-synth a1-patch
+A1_SOURCES := build/a1
+A1_DIR := build/$(DESIGN)_a1
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))')
+
+# a hunk that needs an offset or fuzz fails as well, because the patch must match the frozen sources exactly
+a1-sources:
+	rm -rf $(A1_SOURCES)/rtl $(A1_SOURCES)/tb
+	mkdir -p $(A1_SOURCES)
+	cp -r rtl tb $(A1_SOURCES)/
+	for patch in eco/a1_rtl.patch eco/a1_bench.patch; do \
+	    if [ $$patch = eco/a1_rtl.patch ] || [ -f $$patch ]; then \
+	        patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(A1_SOURCES) -i $(CURDIR)/$$patch \
+	            | tee $(A1_SOURCES)/$$(basename $$patch .patch).log; \
+	        if grep -q "^Hunk" $(A1_SOURCES)/$$(basename $$patch .patch).log; then \
+	            echo "error: $$patch does not apply cleanly"; exit 1; fi; \
+	    fi; \
+	done
+
+a1-synth: $(A1_DIR)/synth.v
+
+$(A1_DIR)/synth.inputs: a1-sources flow/config.tcl flow/synth.tcl FORCE
+	@mkdir -p $(A1_DIR)
+	@{ sha256sum $(A1_RTL_FILES) flow/config.tcl flow/synth.tcl; yosys -V; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
+	BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" yosys -q -l $(A1_DIR)/synth.log -c flow/synth.tcl
