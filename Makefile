@@ -566,3 +566,25 @@ $(A1_DIR)/synth.inputs: a1-sources flow/config.tcl flow/synth.tcl FORCE
 
 $(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
 	BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" yosys -q -l $(A1_DIR)/synth.log -c flow/synth.tcl
+
+# metal-only patch of A1 onto the spare cells of the kit update's ECO database
+# ECO_DIR may name a finished ECO run elsewhere; the target builds nothing upstream of it
+A1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+A1_MACRO_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+A1_CASES := tests/cases/a1_patch
+A1_COMPARE := python3 eco/netsim.py --liberty $(A1_LIBERTY) --registers $(A1_CASES)/spare_registers.txt \
+    --inserted 'scan_out*'
+
+a1-patch: a1-patch-selftest $(A1_DIR)/synth.v
+	test -f $(ECO_DIR)/final.odb || { echo "error: $(ECO_DIR)/final.odb is missing"; exit 1; }
+	$(OPENROAD_PYTHON) eco/a1_patch.py --database $(ECO_DIR)/final.odb --synth $(A1_DIR)/synth.v --out $(A1_DIR) \
+	    --liberty $(A1_LIBERTY) --lef $(A1_MACRO_LEF) --inserted 'scan_out*' | tee $(A1_DIR)/patch.log
+
+# the compare must pass the small patched netlist and refuse it with the rewire of a spare flop's D left out
+.PHONY: a1-patch-selftest
+a1-patch-selftest:
+	@mkdir -p $(A1_DIR)
+	$(A1_COMPARE) $(A1_CASES)/reference.v $(A1_CASES)/patched.v > $(A1_DIR)/patch_selftest.log
+	if $(A1_COMPARE) $(A1_CASES)/reference.v $(A1_CASES)/missing_rewire.v > $(A1_DIR)/patch_selftest.log; then \
+	    echo "error: the compare accepts a patch with one rewire left out"; exit 1; fi
+	grep -Fx "error: register u_sync.stage1_q next state differs" $(A1_DIR)/patch_selftest.log

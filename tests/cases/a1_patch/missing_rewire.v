@@ -1,0 +1,20 @@
+module top(clk, rst_n, a, b, c, kp_valid, q, status, scan_en, scan_in, scan_out);
+  input clk, rst_n, a, b, c, kp_valid, scan_en, scan_in;
+  output q, status, scan_out;
+  wire nab, ab, x, r0, r1, s1, s2, low, high, clk_leaf, unused;
+  sg13g2_tielo _ties_0_ (.L_LO(low));
+  sg13g2_tiehi _ties_1_ (.L_HI(high));
+  sg13g2_buf_2 _clock_ (.A(clk), .X(clk_leaf));
+  sg13g2_nand2_1 _1_ (.A(a), .B(b), .Y(nab));
+  sg13g2_inv_1 _3_ (.A(nab), .Y(ab));
+  sg13g2_sdfrbpq_2 \r0$_DFF_PN0_  (.CLK(clk_leaf), .D(ab), .RESET_B(rst_n), .SCD(scan_in), .SCE(scan_en), .Q(r0));
+  sg13g2_xor2_1 _2_ (.A(c), .B(r0), .X(x));
+  sg13g2_sdfrbpq_2 \r1$_DFF_PN0_  (.CLK(clk_leaf), .D(x), .RESET_B(rst_n), .SCD(r0), .SCE(scan_en), .Q(r1));
+  sg13g2_sdfrbpq_2 spare_g0_sdfrbpq_0 (.CLK(clk_leaf), .D(low), .RESET_B(rst_n), .SCD(low), .SCE(low), .Q(s1));
+  sg13g2_sdfrbpq_2 spare_g0_sdfrbpq_1 (.CLK(clk_leaf), .D(s1), .RESET_B(rst_n), .SCD(low), .SCE(low), .Q(s2));
+  sg13g2_sdfrbpq_2 spare_g0_sdfrbpq_2 (.CLK(clk_leaf), .D(low), .RESET_B(high), .SCD(low), .SCE(low), .Q(unused));
+  sg13g2_nand2_1 spare_g0_nand2_0 (.A(low), .B(low));
+  assign q = r1;
+  assign status = s2;
+  assign scan_out = r1;
+endmodule
