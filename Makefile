@@ -568,7 +568,8 @@ $(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
 	BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" yosys -q -l $(A1_DIR)/synth.log -c flow/synth.tcl
 
 # metal-only patch of A1 onto the spare cells of the kit update's ECO database
-# ECO_DIR may name a finished ECO run elsewhere; the target builds nothing upstream of it
+# ECO_DIR may name a finished ECO run elsewhere, because the target builds nothing upstream of it. The sign-off's
+# equivalence check then compares the unrouted patched netlist with the A1 synthesis from a run-time configuration.
 A1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 A1_MACRO_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 A1_CASES := tests/cases/a1_patch
@@ -579,6 +580,11 @@ a1-patch: a1-patch-selftest $(A1_DIR)/synth.v
 	test -f $(ECO_DIR)/final.odb || { echo "error: $(ECO_DIR)/final.odb is missing"; exit 1; }
 	$(OPENROAD_PYTHON) eco/a1_patch.py --database $(ECO_DIR)/final.odb --synth $(A1_DIR)/synth.v --out $(A1_DIR) \
 	    --liberty $(A1_LIBERTY) --lef $(A1_MACRO_LEF) --inserted 'scan_out*' | tee $(A1_DIR)/patch.log
+	sed -e 's|^design = "design.json"$$|design = "design_a1.json"|' -e 's|^synth = .*|synth = "$(A1_DIR)/synth.v"|' \
+	    -e 's|^odb = .*|odb = "$(A1_DIR)/patched.odb"|' -e 's|^gds = .*|gds = "$(A1_DIR)/patched.gds"|' \
+	    signoff/$(DESIGN).toml > $(A1_DIR)/equiv.toml
+	grep -qx 'odb = "$(A1_DIR)/patched.odb"' $(A1_DIR)/equiv.toml
+	signoff run $(A1_DIR)/equiv.toml --only equiv --out build/signoff/a1_patch_equiv
 
 # the compare must pass the small patched netlist and refuse it with the rewire of a spare flop's D left out
 .PHONY: a1-patch-selftest

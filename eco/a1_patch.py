@@ -14,6 +14,9 @@ from netsim import (MASK, SPARE, WIDTH, CheckError, Library, Simulation, compare
 MAX_CONE_PINS = 4000
 MAX_NET_CHOICES = 12
 TEST_PINS = ("SCE", "SCD")
+# a pin whose value decides the endpoint on fewer vectors than this is not taken as evidence
+MIN_CARE = 64
+TIE_FANOUT = 8
 
 
 def plain(name):
@@ -25,19 +28,22 @@ def popcount(word):
 
 
 class Patch:
-    def __init__(self, block, library, directions, reference, seed):
+    def __init__(self, block, library, directions, new, seed, liberty, out):
         self.block = block
         self.library = library
         self.directions = directions
-        self.reference = reference
+        self.new = new
+        self.new_register_of = {new.key(instance): instance for instance in new.registers}
+        self.reference = new.endpoints()
         self.seed = seed
+        self.liberty = liberty
+        self.out = out
         self.register_names = {}
         self.changed = set()
         self.report = []
         self.spares_used = []
         self.net_count = 0
         self.remap_count = 0
-        self.out = None
         self.refresh()
 
     # database view
@@ -51,8 +57,13 @@ class Patch:
         self.register_of = {self.sim.key(instance): instance for instance in self.sim.registers}
         self.signatures = {}
         for net, value in self.sim.values.items():
-            if net in self.nets and not self.clock_net(net):
-                self.signatures.setdefault(value, []).append(net)
+            if net not in self.nets or self.clock_net(net):
+                continue
+            # a constant comes from a tie cell with room for a load, never from a net that is constant only
+            # because scan_en or test_mode is held, such as the scan enable tree
+            if value in (0, MASK) and not (self.tie_net(net) and len(self.sim.readers.get(net, ())) < TIE_FANOUT):
+                continue
+            self.signatures.setdefault(value, []).append(net)
         self.free = {}
         for name, inst in self.insts.items():
             if SPARE.match(name) and name not in self.spares_used and self.spare_free(name):
@@ -135,7 +146,7 @@ class Patch:
             net = odb.dbNet_create(self.block, net_name)
             net.setSigType("SIGNAL")
             self.nets[net_name] = net
-        # OpenDB refuses to reconnect a dont_touch spare or tie net, so the mark is lifted for the edit alone
+        # OpenDB stops the session on an edit of a dont_touch spare, so the mark is lifted for the edit alone
         held = [item for item in (inst, old, net) if item is not None and item.isDoNotTouch()]
         for item in held:
             item.setDoNotTouch(False)
@@ -167,7 +178,6 @@ class Patch:
     # forced values
 
     def fanout(self, instance):
-        """Combinational cells that an input change of instance reaches, by topological position."""
         seen = {instance}
         heap = [(self.sim.position[instance], instance)]
         order = []
@@ -185,7 +195,6 @@ class Patch:
         return order
 
     def affected(self, forced, order):
-        """Endpoint values that change when the forced pins take their values."""
         local = {}
         for cell in order:
             self.sim.evaluate(cell, forced, local)
@@ -250,7 +259,7 @@ class Patch:
                 .replace("*", " ").replace("+", " ").replace("!", " ").split()]
 
     def requirements(self, key):
-        """Pins of the endpoint's cone whose value alone can give the new function, with the values needed."""
+        # pins of the cone that alone can give the new function, with the values they need
         item, register = key
         instance = self.register_of[register]
         target = self.reference[key]
@@ -272,7 +281,7 @@ class Patch:
     def rewire(self, key):
         choices = []
         for term, care, required, order in self.requirements(key):
-            if popcount(care) < 64:
+            if popcount(care) < MIN_CARE:
                 continue
             loop = set()
             for cell in order:
@@ -297,10 +306,9 @@ class Patch:
                                                                          self.net_source(net), -fixed))
         return True
 
-    # cone of the new function from the reference netlist
+    # cones of spare gates
 
     def reference_cone(self, net, exclude, limit=24):
-        """Gates of the new netlist between net and the nearest nets that the database already has."""
         cells = []
         leaves = {}
         stack = [net]
@@ -325,12 +333,11 @@ class Patch:
         return cells, leaves
 
     def build_cone(self, key):
-        """Smallest cone of spare gates that gives one pin of the old cone its new function."""
         item, register = key
         reference_pins = self.new.netlist.cells[self.new_register_of[register]][1]
         candidates = []
         for term, care, required, order in self.requirements(key):
-            if popcount(care) < 64:
+            if popcount(care) < MIN_CARE:
                 continue
             loop = set()
             for cell in order:
@@ -373,7 +380,7 @@ class Patch:
         return True
 
     def decompositions(self, current, care, required, loop):
-        """The pin's present net combined by AND or OR with a product or sum of at most three existing nets."""
+        # the pin's net and-ed with a sum or or-ed with a product of at most three existing nets
         value = self.sim.values[current]
         pool = [(signature, names) for signature, names in self.signatures.items()
                 if any(name not in loop for name in names)]
@@ -407,7 +414,6 @@ class Patch:
         return result
 
     def cover(self, signatures, remaining, update, limit=3):
-        """Greedy choice of up to limit signatures after which no remaining bit is left."""
         chosen = []
         while remaining and len(chosen) < limit:
             best = min(signatures, key=lambda signature: update(signature, remaining).bit_count(), default=None)
@@ -468,7 +474,6 @@ class Patch:
             term[0], term[1], self.net_source(old), names[output], len(gates)))
 
     def map_cone(self, cells, leaves, output):
-        """The cone's gates as they are when spares of their kinds are free, else mapped again onto spare kinds."""
         names = {}
         for net in list(leaves) + [self.new.netlist.net(self.new.netlist.cells[cell][1][
                 next(iter(self.library.cells[self.new.netlist.cells[cell][0]].outputs))]) for cell in cells]:
@@ -490,9 +495,8 @@ class Patch:
         return self.remap(named_leaves, assigns, names[output]), named_leaves, names[output]
 
     def remap(self, leaves, assigns, output):
-        """Gates over the free spare kinds for assigns over the leaves, from yosys and abc."""
         kinds = {master for master, free in self.free.items() if free and self.library.cells[master].kind == "logic"}
-        # abc wants a buffer in the library; the buffers that it leaves are taken out below
+        # abc fails without a buffer in its library, so one is allowed and the buffers it leaves are shorted
         buffer = "sg13g2_buf_2"
         lines = ["module patch(%s);" % ", ".join(sorted(leaves) + [output])]
         lines += ["  input %s;" % leaf for leaf in sorted(leaves)]
@@ -593,7 +597,7 @@ class Patch:
                                                                                      register, output))
 
     def register_target(self, instance):
-        """Centre of the old registers that the new register feeds, through new registers and gates."""
+        # centre of the old registers that it feeds through new registers and gates
         points = []
         stack = [instance]
         seen = set()
@@ -632,40 +636,36 @@ def main():
     directions = macro_directions(args.lef)
     new_netlist = read_verilog(args.synth, "dundalk_kpr")
     new = Simulation(new_netlist, library, directions, args.seed)
-    reference = new.endpoints()
-    print("reference: %d cells, %d endpoints" % (len(new_netlist.cells), len(reference)))
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
     block = db.getChip().getBlock()
-    patch = Patch(block, library, directions, reference, args.seed)
-    patch.liberty = args.liberty
-    patch.out = args.out
     os.makedirs(args.out, exist_ok=True)
-    patch.new = new
-    patch.new_register_of = {new.key(instance): instance for instance in new.registers}
-
-    differ, removed, added, missing = compare(reference, patch.points, args.inserted)
+    patch = Patch(block, library, directions, new, args.seed, args.liberty, args.out)
+    print("reference: %d cells, %d endpoints" % (len(new_netlist.cells), len(patch.reference)))
     print("database: %d cells, %d endpoints" % (len(patch.netlist.cells), len(patch.points)))
+
+    # changes
+    differ, new_registers, old_registers, missing = compare(patch.reference, patch.points, args.inserted)
+    if missing:
+        raise CheckError("%s is not in the database" % describe(missing[0]))
     print("changed endpoints: %d" % len(differ))
     for key in differ:
         print("  %s" % describe(key))
-    print("new registers: %s" % (", ".join(removed) or "none"))
-    if added:
-        print("registers that the new netlist lacks (left in place): %s" % ", ".join(added))
-    for key in missing:
-        raise CheckError("%s is not in the database" % describe(key))
+    print("new registers: %s" % (", ".join(new_registers) or "none"))
+    if old_registers:
+        print("registers that the new netlist lacks, left in place: %s" % ", ".join(old_registers))
     print("free spares: %s" % ", ".join("%s %d" % (master, len(names)) for master, names in
                                          sorted(patch.free.items())))
 
-    if removed:
-        patch.place_registers(removed)
+    # patch, one endpoint at a time
+    if new_registers:
+        patch.place_registers(new_registers)
         patch.refresh()
-
     for _ in range(200):
-        differ, removed, _, _ = compare(reference, patch.points, args.inserted)
-        if removed:
-            raise CheckError("registers still missing: %s" % ", ".join(removed))
+        differ, new_registers, _, _ = compare(patch.reference, patch.points, args.inserted)
+        if new_registers:
+            raise CheckError("registers still missing: %s" % ", ".join(new_registers))
         if not differ:
             break
         key = differ[0]
@@ -679,7 +679,7 @@ def main():
     else:
         raise CheckError("the patch does not converge")
 
-    # check on new vectors
+    # second vector set
     check = Simulation(read_odb(block), library, directions, args.seed + "-check", patch.register_names)
     fresh = Simulation(new_netlist, library, directions, args.seed + "-check").endpoints()
     differ, removed, added, missing = compare(fresh, check.endpoints(), args.inserted)
@@ -694,7 +694,6 @@ def main():
         net = patch.nets[name]
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-    os.makedirs(args.out, exist_ok=True)
     odb.write_db(db, os.path.join(args.out, "patched.odb"))
     with open(os.path.join(args.out, "changed_nets.txt"), "w") as stream:
         for name in sorted(patch.changed):

@@ -56,7 +56,6 @@ def expression_tokens(text):
 
 
 def compile_function(text, pins):
-    """Liberty function to a Python expression over v[pin index], with ~ masked by M."""
     tokens = expression_tokens(text)
     position = 0
 
@@ -119,7 +118,6 @@ def compile_function(text, pins):
 
 
 def verilog_expression(text, names):
-    """Liberty function as a Verilog expression over the given pin names."""
     out = []
     for token in expression_tokens(text):
         if token in ("*", "&"):
@@ -369,9 +367,6 @@ def read_verilog(path, top=None):
                         pins["%s[%d]" % (pin, bit)] = value
             take()
             netlist.cells[instance] = (master, pins)
-    # aliases of outputs point at their drivers
-    for output in netlist.outputs:
-        netlist.outputs[output] = output
     return netlist
 
 
@@ -422,8 +417,9 @@ def source_word(seed, key, block_modes):
     return word
 
 
-def block_modes(seed):
-    generator = random.Random("%s:modes" % seed)
+# Half the blocks of 64 vectors set every source bit with one bias, or with a bias drawn for each source, because
+# at an even bias a wide AND such as the carry into a counter's upper bits is almost never 1.
+def block_modes():
     modes = []
     biased = (0.9, 0.95, 0.97, 0.99, 0.1, 0.05, 0.03, 0.01)
     for block in range(BLOCKS):
@@ -441,7 +437,6 @@ def register_key(instance):
 
 
 class Simulation:
-    """One netlist evaluated over WIDTH random vectors from shared source words."""
 
     def __init__(self, netlist, library, directions, seed, register_names=None):
         self.netlist = netlist
@@ -449,7 +444,7 @@ class Simulation:
         self.library = library
         self.directions = directions
         self.seed = seed
-        self.modes = block_modes(seed)
+        self.modes = block_modes()
         self.words = {}
         self.values = {}
         self.driver = {}
@@ -556,7 +551,6 @@ class Simulation:
         return self.values.get(net, 0)
 
     def evaluate(self, instance, forced=None, local=None):
-        """Outputs of a gate, into local when given, with forced pin values and local net values first."""
         master, pins = self.netlist.cells[instance]
         cell = self.library.cells[master]
         inputs = [self.pin_value(instance, pin, forced, local) for pin in cell.inputs]
@@ -569,7 +563,7 @@ class Simulation:
                 nets.append(net)
         return nets
 
-    # clock of a register: the root port and the enable of every clock gate on the way
+    # clock root and the enable of every clock gate on the way
     def clock_path(self, instance, pin):
         enable = MASK
         gates = []
@@ -638,7 +632,6 @@ class Simulation:
 
 
 def compare(reference, candidate, inserted=(), spare=SPARE):
-    """Endpoints that differ, registers only in the reference, registers only in the candidate (free spares aside)."""
     differ = sorted(key for key in reference if key in candidate and reference[key] != candidate[key]
                     and not (key[0] == "out" and any(fnmatch.fnmatchcase(key[1], port) for port in inserted)))
     only_reference = sorted({key[1] for key in reference if key not in candidate and key[0] == "d"})
