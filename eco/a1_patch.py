@@ -17,6 +17,9 @@ TEST_PINS = ("SCE", "SCD")
 # a pin whose value decides the endpoint on fewer vectors than this is not taken as evidence
 MIN_CARE = 64
 TIE_FANOUT = 8
+# a new load farther than LONG_LOAD from its driver is reached through spare buffers, one every LONG_SPAN (um)
+LONG_LOAD = 300
+LONG_SPAN = 600
 
 
 def plain(name):
@@ -25,6 +28,14 @@ def plain(name):
 
 def popcount(word):
     return word.bit_count()
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def centre(points):
+    return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
 
 
 class Patch:
@@ -43,6 +54,7 @@ class Patch:
         self.report = []
         self.spares_used = []
         self.net_count = 0
+        self.loads = {}
         self.remap_count = 0
         self.refresh()
 
@@ -157,6 +169,8 @@ class Patch:
         for item in held:
             item.setDoNotTouch(True)
         self.changed.add(net_name)
+        if pin in self.library.cells[inst.getMaster().getName()].inputs:
+            self.loads.setdefault(net_name, []).append((instance, pin))
 
     def new_net(self):
         while True:
@@ -561,6 +575,48 @@ class Patch:
                 made.add(gate["output"])
         return order
 
+    # repeaters on long new loads
+
+    def repeat_long_loads(self):
+        microns = self.block.getDbUnitsPerMicron()
+        buffers = sorted(master for master, cell in self.library.cells.items() if cell.kind == "logic" and
+                         len(cell.inputs) == 1 and next(iter(cell.outputs.values())).strip("() ") == cell.inputs[0])
+        for net, sinks in sorted(self.loads.items()):
+            if self.tie_net(net):
+                continue
+            start = self.net_location(net)
+            far = [(instance, pin) for instance, pin in sinks
+                   if plain(self.insts[instance].findITerm(pin).getNet().getName()) == net
+                   and manhattan(start, self.location(instance)) > LONG_LOAD * microns]
+            if not far:
+                continue
+            target = centre([self.location(instance) for instance, _ in far])
+            source = net
+            point = start
+            for _ in range(8):
+                choices = [(manhattan(point, self.location(name)), name, master) for master in buffers
+                           for name in self.free.get(master, ())]
+                if not choices:
+                    raise CheckError("no free spare buffer is left for %s" % net)
+                _, spare, master = min(choices)
+                self.free[master].remove(spare)
+                self.spares_used.append(spare)
+                cell = self.library.cells[master]
+                output = self.new_net()
+                self.connect(spare, cell.inputs[0], source)
+                self.connect(spare, next(iter(cell.outputs)), output)
+                self.report.append("spare %s (%s) repeats %s as %s" % (spare, master, self.net_source(source), output))
+                source = output
+                point = self.location(spare)
+                distance = manhattan(point, target)
+                if distance <= LONG_SPAN * microns:
+                    break
+                step = LONG_SPAN * microns / distance
+                point = (int(point[0] + (target[0] - point[0]) * step), int(point[1] + (target[1] - point[1]) * step))
+            for instance, pin in far:
+                self.connect(instance, pin, source)
+            self.report.append("%d loads of %s moved to %s" % (len(far), net, source))
+
     # new registers take spare flops of their clock
 
     def place_registers(self, registers):
@@ -678,6 +734,7 @@ def main():
         patch.refresh()
     else:
         raise CheckError("the patch does not converge")
+    patch.repeat_long_loads()
 
     # second vector set
     check = Simulation(read_odb(block), library, directions, args.seed + "-check", patch.register_names)
