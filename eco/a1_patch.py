@@ -2,6 +2,7 @@ import argparse
 import heapq
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -118,20 +119,20 @@ class Patch:
         driver = self.sim.driver.get(net)
         if driver:
             return self.location(driver[0])
-        readers = self.sim.readers.get(net, ())
-        if readers:
-            return self.location(readers[0][0])
         term = self.block.findBTerm(net)
         if term is not None:
             for pin in term.getBPins():
                 box = pin.getBBox()
                 return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        readers = self.sim.readers.get(net, ())
+        if readers:
+            return self.location(readers[0][0])
         return 0, 0
 
     def net_distance(self, net, point):
         points = [self.net_location(net)] + [self.location(reader) for reader, _ in
                                              self.sim.readers.get(net, ())[:50]]
-        return min(abs(x - point[0]) + abs(y - point[1]) for x, y in points)
+        return min(manhattan(place, point) for place in points)
 
     def net_source(self, net):
         driver = self.sim.driver.get(net)
@@ -183,8 +184,7 @@ class Patch:
         choices = self.free.get(master)
         if not choices:
             raise CheckError("no free spare %s is left" % master)
-        name = min(choices, key=lambda spare: (abs(self.location(spare)[0] - point[0]) +
-                                              abs(self.location(spare)[1] - point[1]), spare))
+        name = min(choices, key=lambda spare: (manhattan(self.location(spare), point), spare))
         choices.remove(name)
         self.spares_used.append(name)
         return name
@@ -242,7 +242,7 @@ class Patch:
                 broken += 1
         return fixed, broken
 
-    # cones
+    # pin requirements
 
     def input_cone(self, instance, pins):
         cells = []
@@ -269,8 +269,8 @@ class Patch:
         text = {"d": cell.next_state, "clr": cell.clear, "pre": cell.preset}.get(item)
         if text is None:
             raise CheckError("register %s: %s changes, which a metal patch here does not cover" % (instance, item))
-        return [pin for pin in cell.inputs if pin not in TEST_PINS and pin in text.replace("(", " ").replace(")", " ").replace("'", " ")
-                .replace("*", " ").replace("+", " ").replace("!", " ").split()]
+        names = set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", text))
+        return [pin for pin in cell.inputs if pin in names and pin not in TEST_PINS]
 
     def requirements(self, key):
         # pins of the cone that alone can give the new function, with the values they need
@@ -396,6 +396,8 @@ class Patch:
     def decompositions(self, current, care, required, loop):
         # the pin's net and-ed with a sum or or-ed with a product of at most three existing nets
         value = self.sim.values[current]
+        if all(name in loop for name in self.signatures.get(value, ())):
+            return []
         pool = [(signature, names) for signature, names in self.signatures.items()
                 if any(name not in loop for name in names)]
         found = []
@@ -465,11 +467,11 @@ class Patch:
 
     def place_cone(self, term, gates, leaves, output, loop):
         point = self.location(term[0])
-        targets = [point] + [self.net_location(self.nearest_net(value, point, loop)) for value in leaves.values()]
-        centre = (sum(x for x, _ in targets) // len(targets), sum(y for _, y in targets) // len(targets))
+        middle = centre([point] + [self.net_location(self.nearest_net(value, point, loop))
+                                   for value in leaves.values()])
         names = {gate["output"]: self.new_net() for gate in gates}
         for gate in gates:
-            spare = self.take_spare(gate["master"], centre)
+            spare = self.take_spare(gate["master"], middle)
             self.report.append("spare %s (%s) drives %s" % (spare, gate["master"], names[gate["output"]]))
             spare_point = self.location(spare)
             for pin, source in gate["inputs"].items():
@@ -628,29 +630,32 @@ class Patch:
             if enable != MASK:
                 raise CheckError("register %s is behind a clock gate, which no spare flop has" % register)
             needed = {pin for pin in cell.inputs if pin != self.new.clock_pin(instance)}
+            outputs = [pin for pin in cell.outputs if pin in self.new.netlist.cells[instance][1]]
             point = self.register_target(instance)
             choices = []
             for spare_master, names in self.free.items():
                 spare_cell = self.library.cells[spare_master]
                 if spare_cell.kind != "flop" or not needed <= set(spare_cell.inputs):
                     continue
+                if any(spare_cell.state_code.get(pin) != cell.state_code[pin] for pin in outputs):
+                    continue
                 if (cell.clear is None) != (spare_cell.clear is None):
                     continue
                 for name in names:
                     spare_root, spare_enable, _ = self.sim.clock_path(name, self.sim.clock_pin(name))
                     if spare_root == root and spare_enable == MASK:
-                        x, y = self.location(name)
-                        choices.append((abs(x - point[0]) + abs(y - point[1]), name, spare_master))
+                        choices.append((manhattan(self.location(name), point), name, spare_master))
             if not choices:
                 raise CheckError("no free spare flop on %s for %s" % (root, register))
             _, name, spare_master = min(choices)
             self.free[spare_master].remove(name)
             self.spares_used.append(name)
             self.register_names[name] = register
-            output = self.new_net()
-            self.connect(name, "Q", output)
-            self.report.append("spare %s (%s) on %s takes register %s, Q drives %s" % (name, spare_master, root,
-                                                                                     register, output))
+            for pin in outputs:
+                output = self.new_net()
+                self.connect(name, pin, output)
+                self.report.append("spare %s (%s) on %s takes register %s, %s drives %s" % (
+                    name, spare_master, root, register, pin, output))
 
     def register_target(self, instance):
         # centre of the old registers that it feeds through new registers and gates
@@ -663,6 +668,8 @@ class Patch:
                 continue
             seen.add(cell)
             master, pins = self.new.netlist.cells[cell]
+            if master not in self.library.cells:
+                continue
             for pin in self.library.cells[master].outputs:
                 if pin not in pins:
                     continue
@@ -674,7 +681,7 @@ class Patch:
                         stack.append(reader)
         if not points:
             raise CheckError("register %s feeds no register of the database" % instance)
-        return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
+        return centre(points)
 
 
 def main():
