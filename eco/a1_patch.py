@@ -768,6 +768,8 @@ def main():
     with open(os.path.join(args.out, "patch.txt"), "w") as stream:
         for line in patch.report:
             stream.write(line + "\n")
+        for name in sorted(patch.changed):
+            stream.write("net changed %s\n" % name)
         stream.write("spares used: %d, nets changed: %d\n" % (len(patch.spares_used), len(patch.changed)))
     for line in patch.report:
         print(line)
