@@ -85,6 +85,19 @@ own compare on a second vector set                not run       0 of 46,114
 sign-off equiv, registers proved equal            8,484/8,503   8,505/8,505
 ================================================  ============  ==========
 
+A placement estimate of the new paths (OpenROAD ``estimate_parasitics -placement`` with the updated kit's slow
+library and RC, ``constraints/flow.sdc``, propagated clocks) is no sign-off figure, but it shows that the repeaters
+keep the new loads away from the port and that no slew or capacitance limit is broken:
+
+===========================================  ==============  =============
+Path (slow corner, placement estimate)       Before (ns)     After (ns)
+===========================================  ==============  =============
+``clk`` to ``kp_valid``, slack               2.70            2.62
+``kp_release_q`` to ``binary_q[15]``, slack  4.05 (kp_push)  2.00
+``hrdata`` D, worst slack                    6.49            6.52
+``kp_valid_q`` to first stage, arrival       none            1.95 of 8.333
+===========================================  ==============  =============
+
 The sign-off's equivalence check ran on the unrouted patched database from a run-time configuration
 (``make a1-patch``) and passed all six items. The derivation without spares, on r39's own ECO database, stops with
 ``error: no free spare flop on hclk for u_ahb.u_kp_valid_sync.stage1_q``, as it must.
@@ -92,7 +105,7 @@ The sign-off's equivalence check ran on the unrouted patched database from a run
 Not run
 =======
 
-The patch has not been routed, timed or checked for crossings, antennas, DRC or LVS. The A1 sign-off configuration
+The patch has not been routed, timed on extracted parasitics or checked for crossings, antennas, DRC or LVS. The A1 sign-off configuration
 needs a crossing entry for ``u_ahb.u_kp_valid_sync`` before crossings can pass. The A1 bench, which checks the new
 ID, KEYPOINTS and STATUS[4], did not exist yet. The patch has not been derived on an A0 database built with the
 spare stage.
