@@ -544,18 +544,26 @@ A1_DIR := build/$(DESIGN)_a1
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))')
 
 # a hunk that needs an offset or fuzz fails as well, because the patch must match the frozen sources exactly
-a1-sources:
+# arguments: folder, patch
+apply_patch = patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$(2) | tee $(1)/$(notdir $(2)).log; \
+    if grep -q "^Hunk" $(1)/$(notdir $(2)).log; then echo "error: $(2) does not apply cleanly"; exit 1; fi
+
+a1-sources: a1-sources-selftest
 	rm -rf $(A1_SOURCES)/rtl $(A1_SOURCES)/tb
 	mkdir -p $(A1_SOURCES)
 	cp -r rtl tb $(A1_SOURCES)/
-	for patch in eco/a1_rtl.patch eco/a1_bench.patch; do \
-	    if [ $$patch = eco/a1_rtl.patch ] || [ -f $$patch ]; then \
-	        patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(A1_SOURCES) -i $(CURDIR)/$$patch \
-	            | tee $(A1_SOURCES)/$$(basename $$patch .patch).log; \
-	        if grep -q "^Hunk" $(A1_SOURCES)/$$(basename $$patch .patch).log; then \
-	            echo "error: $$patch does not apply cleanly"; exit 1; fi; \
-	    fi; \
-	done
+	$(call apply_patch,$(A1_SOURCES),eco/a1_rtl.patch)
+	if [ -f eco/a1_bench.patch ]; then $(call apply_patch,$(A1_SOURCES),eco/a1_bench.patch); fi
+
+# the RTL patch with its first hunk one line off must be refused
+.PHONY: a1-sources-selftest
+a1-sources-selftest:
+	rm -rf build/a1_selftest
+	mkdir -p build/a1_selftest
+	cp -r rtl build/a1_selftest/
+	if ($(call apply_patch,build/a1_selftest,tests/cases/a1_patch/offset.patch)) > build/a1_selftest/offset.out; then \
+	    echo "error: a patch that applies only with an offset is accepted"; exit 1; fi
+	grep -Fx "error: tests/cases/a1_patch/offset.patch does not apply cleanly" build/a1_selftest/offset.out
 
 a1-synth: $(A1_DIR)/synth.v
 
