@@ -540,3 +540,70 @@ handoff-sdc: $(BUILD_DIR)/final.gds
 
 handoff-sdc-eco: $(ECO_DIR)/final.gds
 	$(call handoff_sdc,$(ECO_DIR),final,HANDOFF_KIT_DIR=$(KIT_UPDATE_DIR),--kit-dir $(KIT_UPDATE_DIR))
+
+# revision A1
+# A1's RTL and bench are patches on copies under build/a1, so that the frozen sources still build A0
+.PHONY: a1-sources a1-synth a1-patch
+A1_SOURCES := build/a1
+A1_DIR := build/$(DESIGN)_a1
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))')
+
+# a hunk that needs an offset or fuzz fails as well, because the patch must match the frozen sources exactly
+# arguments: folder, patch
+apply_patch = patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$(2) | tee $(1)/$(notdir $(2)).log; \
+    if grep -q "^Hunk" $(1)/$(notdir $(2)).log; then echo "error: $(2) does not apply cleanly"; exit 1; fi
+
+a1-sources: a1-sources-selftest
+	rm -rf $(A1_SOURCES)/rtl $(A1_SOURCES)/tb
+	mkdir -p $(A1_SOURCES)
+	cp -r rtl tb $(A1_SOURCES)/
+	$(call apply_patch,$(A1_SOURCES),eco/a1_rtl.patch)
+	if [ -f eco/a1_bench.patch ]; then $(call apply_patch,$(A1_SOURCES),eco/a1_bench.patch); fi
+
+# the RTL patch with its first hunk one line off must be refused
+.PHONY: a1-sources-selftest
+a1-sources-selftest:
+	rm -rf build/a1_selftest
+	mkdir -p build/a1_selftest
+	cp -r rtl build/a1_selftest/
+	if ($(call apply_patch,build/a1_selftest,tests/cases/a1_patch/offset.patch)) > build/a1_selftest/offset.out; then \
+	    echo "error: a patch that applies only with an offset is accepted"; exit 1; fi
+	grep -Fx "error: tests/cases/a1_patch/offset.patch does not apply cleanly" build/a1_selftest/offset.out
+
+a1-synth: $(A1_DIR)/synth.v
+
+$(A1_DIR)/synth.inputs: a1-sources flow/config.tcl flow/synth.tcl FORCE
+	@mkdir -p $(A1_DIR)
+	@{ sha256sum $(A1_RTL_FILES) flow/config.tcl flow/synth.tcl; yosys -V; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
+	BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" yosys -q -l $(A1_DIR)/synth.log -c flow/synth.tcl
+
+# metal-only patch of A1 onto the spare cells of the kit update's ECO database
+# ECO_DIR may name a finished ECO run elsewhere, because the target builds nothing upstream of it. The sign-off's
+# equivalence check then compares the unrouted patched netlist with the A1 synthesis from a run-time configuration.
+A1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+A1_MACRO_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+A1_CASES := tests/cases/a1_patch
+A1_COMPARE := python3 eco/netsim.py --liberty $(A1_LIBERTY) --registers $(A1_CASES)/spare_registers.txt \
+    --inserted 'scan_out*'
+
+a1-patch: a1-patch-selftest $(A1_DIR)/synth.v
+	test -f $(ECO_DIR)/final.odb || { echo "error: $(ECO_DIR)/final.odb is missing"; exit 1; }
+	$(OPENROAD_PYTHON) eco/a1_patch.py --database $(ECO_DIR)/final.odb --synth $(A1_DIR)/synth.v --out $(A1_DIR) \
+	    --liberty $(A1_LIBERTY) --lef $(A1_MACRO_LEF) --inserted 'scan_out*' | tee $(A1_DIR)/patch.log
+	sed -e 's|^design = "design.json"$$|design = "design_a1.json"|' -e 's|^synth = .*|synth = "$(A1_DIR)/synth.v"|' \
+	    -e 's|^odb = .*|odb = "$(A1_DIR)/patched.odb"|' -e 's|^gds = .*|gds = "$(A1_DIR)/patched.gds"|' \
+	    signoff/$(DESIGN).toml > $(A1_DIR)/equiv.toml
+	grep -qx 'odb = "$(A1_DIR)/patched.odb"' $(A1_DIR)/equiv.toml
+	signoff run $(A1_DIR)/equiv.toml --only equiv --out build/signoff/a1_patch_equiv
+
+# the compare must pass the small patched netlist and refuse it with the rewire of a spare flop's D left out
+.PHONY: a1-patch-selftest
+a1-patch-selftest:
+	@mkdir -p $(A1_DIR)
+	$(A1_COMPARE) $(A1_CASES)/reference.v $(A1_CASES)/patched.v > $(A1_DIR)/patch_selftest.log
+	if $(A1_COMPARE) $(A1_CASES)/reference.v $(A1_CASES)/missing_rewire.v > $(A1_DIR)/patch_selftest.log; then \
+	    echo "error: the compare accepts a patch with one rewire left out"; exit 1; fi
+	grep -Fx "error: register u_sync.stage1_q next state differs" $(A1_DIR)/patch_selftest.log
