@@ -372,6 +372,84 @@ signoff-eco: $(ECO_DIR)/final.gds
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
 
+# revision A1
+# a metal-only change on A0's ECO database: the patch step rewires spare cells where they stand, and the routing step
+# routes only the changed nets on Metal1 to Metal3, with every other wire held as it is
+.PHONY: eco-a1 signoff-a1 handoff-a1 held-nets-selftest compare-layers-selftest
+A1_DIR ?= build/$(DESIGN)_a1
+export A1_DIR
+COMPARE_LAYERS := $(PYTHON_EXE) scripts/compare_layers.py
+HELD_NETS_CHECK := python3 scripts/check_held_nets.py
+
+eco-a1: a1-sources a1-synth a1-patch held-nets-selftest compare-layers-selftest $(A1_DIR)/final.odb
+	$(HELD_NETS_CHECK) $(ECO_DIR)/final.def $(A1_DIR)/final.def $(A1_DIR)/changed_nets.txt | tee $(A1_DIR)/held_nets.txt
+	$(COMPARE_LAYERS) $(ECO_DIR)/final.gds $(A1_DIR)/final.gds --out $(A1_DIR)/layers.txt > $(A1_DIR)/layers.log
+
+$(A1_DIR)/route.inputs: $(A1_DIR)/patched.odb $(A1_DIR)/changed_nets.txt $(ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/banned.txt \
+    eco/a1_route.py eco/a1_final.tcl eco/a1_crossing.py flow/config.tcl flow/corners.tcl flow/stream.py flow/picture.py \
+    FORCE
+	@mkdir -p $(A1_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); openroad -version; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+# the GDS, netlist, parasitics and crossing list come with the database, so no target names them apart
+$(A1_DIR)/final.odb: $(A1_DIR)/route.inputs
+	$(OPENROAD_PYTHON) eco/a1_route.py $(ECO_DIR)/final.odb | tee $(A1_DIR)/route.log
+	$(OPENROAD) eco/a1_final.tcl | tee $(A1_DIR)/final.log
+	$(OPENROAD_PYTHON) eco/a1_crossing.py $(ECO_DIR)/final.odb $@ | tee $(A1_DIR)/crossing.log
+	BUILD_DIR=$(A1_DIR) $(PYTHON_EXE) flow/stream.py $(A1_DIR)/final.def $(A1_DIR)/final.gds
+	$(PYTHON_EXE) flow/picture.py $(A1_DIR)/final.def $(A1_DIR)/final.png
+
+signoff-a1: $(A1_DIR)/final.odb
+	status=0; \
+	signoff run signoff/$(DESIGN)_a1.toml --out build/signoff/$(DESIGN)_a1 $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/scan_sim.py $(A1_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
+	python3 scripts/xcheck.py $(A1_DIR)/final.v || status=1; \
+	$(call check_workdir,$(A1_DIR)/route_workdir.txt) || status=1; \
+	$(call check_workdir,$(A1_DIR)/final_workdir.txt) || status=1; \
+	exit $$status
+
+# A1's package is built by the ECO's recipe in A1's folder; -o keeps that make from running the ECO there
+handoff-a1: $(A1_DIR)/final.odb
+	$(MAKE) handoff-eco ECO_DIR=$(A1_DIR) -o $(A1_DIR)/final.gds
+
+# the held-net check must pass on the small case and refuse it with one held wire made longer
+HELD_NETS_CASES := tests/cases/held_nets
+HELD_NETS_SELFTEST := build/held_nets_selftest
+
+held-nets-selftest:
+	rm -rf $(HELD_NETS_SELFTEST)
+	mkdir -p $(HELD_NETS_SELFTEST)
+	$(HELD_NETS_CHECK) $(HELD_NETS_CASES)/start.def $(HELD_NETS_CASES)/final.def $(HELD_NETS_CASES)/changed.txt \
+	    > $(HELD_NETS_SELFTEST)/good.log
+	sed -e 's/( 9600 2100 ) ( \* 4200 )/( 9600 2100 ) ( * 4620 )/' $(HELD_NETS_CASES)/final.def \
+	    > $(HELD_NETS_SELFTEST)/held_differs.def
+	! cmp -s $(HELD_NETS_CASES)/final.def $(HELD_NETS_SELFTEST)/held_differs.def
+	if $(HELD_NETS_CHECK) $(HELD_NETS_CASES)/start.def $(HELD_NETS_SELFTEST)/held_differs.def \
+	    $(HELD_NETS_CASES)/changed.txt > $(HELD_NETS_SELFTEST)/held_differs.log; then \
+	    echo "error: the check accepts a held net whose wire changed"; exit 1; fi
+	grep -Fx "error: NETS: held net c differs" $(HELD_NETS_SELFTEST)/held_differs.log
+
+# the layer compare must pass two layouts that differ in a Metal2 wire only, and refuse a gate changed inside a cell
+# and a cell placed elsewhere, each for its base layers
+LAYERS_SELFTEST := build/compare_layers_selftest
+
+compare-layers-selftest:
+	rm -rf $(LAYERS_SELFTEST)
+	$(PYTHON_EXE) tests/cases/layers/make_gds.py $(LAYERS_SELFTEST)
+	$(COMPARE_LAYERS) $(LAYERS_SELFTEST)/base.gds $(LAYERS_SELFTEST)/metal2_changed.gds > $(LAYERS_SELFTEST)/metal2.log
+	grep -Fx "layers that differ: Metal2.drawing (10/0)" $(LAYERS_SELFTEST)/metal2.log
+	if $(COMPARE_LAYERS) $(LAYERS_SELFTEST)/base.gds $(LAYERS_SELFTEST)/gate_changed.gds \
+	    > $(LAYERS_SELFTEST)/gate.log; then \
+	    echo "error: the compare accepts a changed gate"; exit 1; fi
+	grep -Fx "error: layer 5/0 (GatPoly.drawing) differs in 8 shapes outside the budget" $(LAYERS_SELFTEST)/gate.log
+	test "$$(grep -c '^error:' $(LAYERS_SELFTEST)/gate.log)" = 1
+	if $(COMPARE_LAYERS) $(LAYERS_SELFTEST)/base.gds $(LAYERS_SELFTEST)/cell_moved.gds \
+	    > $(LAYERS_SELFTEST)/moved.log; then \
+	    echo "error: the compare accepts a moved cell"; exit 1; fi
+	grep -Fx "error: layer 1/0 (Activ.drawing) differs in 2 shapes outside the budget" $(LAYERS_SELFTEST)/moved.log
+	grep -Fx "error: layer 5/0 (GatPoly.drawing) differs in 2 shapes outside the budget" $(LAYERS_SELFTEST)/moved.log
+
 # model arcs and hold margins at the block's outputs
 # the arrivals at every output, one OpenROAD session a mode and corner: mode func at every corner against the
 # clock-to-output arcs of that corner's model, and both modes at the fast corner for the chip's hold margins; the

@@ -1,0 +1,350 @@
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+a1 = os.environ["A1_DIR"]
+start_path = sys.argv[1]
+tech = Tech()
+design = Design(tech)
+started = time.time()
+step_started = started
+
+# masks of the metal-only change
+ROUTE_LAYERS = ("Metal2", "Metal3")
+CHANGED_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3"}
+HELD_LAYERS = {"Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"}
+LANDING_CUT = "Via3"
+LANDING_PIN = "a1_landing_"
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} a1_result") != "0":
+        fail(f"{command}: {design.evalTclString('set a1_result')}")
+    return design.evalTclString("set a1_result")
+
+
+def setting(name):
+    return tcl(f"set {name}")
+
+
+def step_done(name):
+    global step_started
+    now = time.time()
+    print(f"a1 route step {name}: {now - step_started:.1f} s")
+    step_started = now
+
+
+def fail(message):
+    print(f"error: {message}")
+    sys.exit(1)
+
+
+# wires as paths
+# the decoder gives no patch offsets to Python, so they are read from the wire's operands in order
+RECT_OPCODE = 14
+OPCODE_MASK = 0x1F
+
+
+def wire_rects(wire):
+    data = [index for index in range(wire.length()) if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
+    return [tuple(wire.getData(index + offset) for offset in range(4)) for index in data]
+
+
+def wire_paths(wire, net_name):
+    rects = iter(wire_rects(wire))
+    paths = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.PATH:
+            paths.append((decoder.getLayer().getName(), decoder.getWireType(), []))
+        elif opcode == odb.dbWireDecoder.POINT:
+            paths[-1][2].append(("point", *decoder.getPoint()))
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            paths[-1][2].append(("point_ext", *decoder.getPoint_ext()))
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            paths[-1][2].append(("via", decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            paths[-1][2].append(("rect", *next(rects)))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            paths[-1][2].append(("iterm", iterm.getInst().getName(), iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            paths[-1][2].append(("bterm", decoder.getBTerm().getName()))
+        else:
+            fail(f"net {net_name}: wire opcode {opcode} is not read")
+    if next(rects, None) is not None:
+        fail(f"net {net_name}: more patches stored than decoded")
+    return paths
+
+
+def encode(encoder, path, block):
+    layer, wire_type, operations = path
+    block_tech = block.getDb().getTech()
+    encoder.newPath(block_tech.findLayer(layer), wire_type)
+    for kind, *values in operations:
+        if kind == "point":
+            encoder.addPoint(*values)
+        elif kind == "point_ext":
+            encoder.addPoint(*values, 0)
+        elif kind == "via":
+            encoder.addTechVia(block_tech.findVia(values[0]))
+        elif kind == "rect":
+            encoder.addRect(*values)
+        elif kind == "iterm":
+            encoder.addITerm(block.findInst(values[0]).findITerm(values[1]))
+        elif kind == "bterm" and not values[0].startswith(LANDING_PIN):
+            encoder.addBTerm(block.findBTerm(values[0]))
+
+
+def via_layers(block, name):
+    return {box.getTechLayer().getName() for box in block.getDb().getTech().findVia(name).getBoxes()}
+
+
+def path_layers(block, path):
+    layers = {path[0]}
+    for kind, *values in path[2]:
+        if kind == "via":
+            layers |= via_layers(block, values[0])
+    return layers
+
+
+# pieces of kept wiring, joined by shared points, by vias and by points that lie on a segment
+def landing_pieces(name, paths):
+    parent = {}
+
+    def root(node):
+        while parent.setdefault(node, node) != node:
+            node = parent[node]
+        return node
+
+    def join(first, second):
+        parent[root(first)] = root(second)
+
+    segments = []
+    vias = []
+    for layer, _, operations in paths:
+        previous = None
+        for kind, *values in operations:
+            if kind in ("point", "point_ext"):
+                node = (layer, values[0], values[1])
+                root(node)
+                if previous is not None:
+                    join(previous, node)
+                    segments.append((layer, previous[1:], node[1:]))
+                previous = node
+            elif kind == "via":
+                if previous is None:
+                    fail(f"changed net {name}: a via follows no point")
+                via = start_db.getTech().findVia(values[0])
+                bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+                layer = top if layer == bottom else bottom
+                node = (layer, *previous[1:])
+                join(previous, node)
+                vias.append((values[0], previous))
+                previous = node
+    for node in list(parent):
+        for layer, (x1, y1), (x2, y2) in segments:
+            if node[0] == layer and min(x1, x2) <= node[1] <= max(x1, x2) and min(y1, y2) <= node[2] <= max(y1, y2):
+                join(node, (layer, x1, y1))
+    pieces = {}
+    for via, node in vias:
+        if LANDING_CUT in via_layers(start, via):
+            pieces.setdefault(root(node), (via, node))
+    if len(pieces) != len({root(node) for node in list(parent)}):
+        fail(f"changed net {name}: a piece of its upper wiring has no {LANDING_CUT} landing")
+    return list(pieces.values())
+
+
+tcl("source flow/config.tcl")
+tcl("source flow/corners.tcl")
+tcl("set workdir_before [kpr_workdir_files]")
+
+# patched database and its changed nets
+patched_db = odb.dbDatabase.create()
+odb.read_db(patched_db, f"{a1}/patched.odb")
+patched = patched_db.getChip().getBlock()
+with open(f"{a1}/changed_nets.txt") as stream:
+    changed = [line.strip() for line in stream if line.strip()]
+if not changed:
+    fail(f"{a1}/changed_nets.txt names no net")
+for name in changed:
+    net = patched.findNet(name)
+    if net is None:
+        fail(f"changed net {name} is not in the patched database")
+    if net.isSpecial():
+        fail(f"changed net {name} is a special net")
+    if net.getWire() is not None:
+        fail(f"changed net {name} still has its old wire")
+odb.write_def(patched, f"{a1}/patched.def")
+cells_before = len(patched.getInsts())
+step_done("patched database")
+
+# upper wiring of the changed nets
+# a changed net keeps its old wires and vias from Via3 up, because those masks must not change; each connected piece
+# of them is joined again by the new route at one of its Via3 landings on Metal3
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, start_path)
+start = start_db.getChip().getBlock()
+kept_paths = {}
+landings = {}
+for name in changed:
+    net = start.findNet(name)
+    if net is None or net.getWire() is None:
+        continue
+    paths = [path for path in wire_paths(net.getWire(), name) if path_layers(start, path) & HELD_LAYERS]
+    if not paths:
+        continue
+    kept_paths[name] = paths
+
+    landings[name] = landing_pieces(name, paths)
+kept_count = sum(len(paths) for paths in kept_paths.values())
+print(f"a1 route keeps {kept_count} upper paths of {len(kept_paths)} changed nets, in "
+      f"{sum(len(pieces) for pieces in landings.values())} pieces")
+step_done("upper wiring")
+
+# scratch session from the DEF
+# the router is run on a block read from the DEF, not on the database with its guides and access points, and the
+# routed wires are copied back into the patched database at the end
+for lef in tcl("join $lefs \\n").split("\n"):
+    tcl(f"read_lef {lef}")
+tcl(f"read_def {a1}/patched.def")
+block = design.getBlock()
+step_done("scratch session")
+
+# every other net held as special wiring
+# the detailed router takes up every regular net in the regions that it works on, so a held net keeps its wires only
+# as special wiring, which the router treats as fixed shapes of that net
+def hold(net):
+    wire = net.getWire()
+    if wire is not None:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    x, y = item.getViaXY()
+                    odb.dbSBox_create(swire, item.getTechVia() or item.getVia(), x, y, "NONE")
+                else:
+                    box = item.getBox()
+                    odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                      "NONE")
+
+        # patches, which the path iterator leaves out, each placed at the point before it
+        scratch_tech = block.getDb().getTech()
+        for layer, _, operations in wire_paths(wire, net.getName()):
+            point = None
+            for kind, *values in operations:
+                if kind in ("point", "point_ext"):
+                    point = values[:2]
+                elif kind == "via":
+                    via = scratch_tech.findVia(values[0])
+                    layer = via.getTopLayer().getName() if layer == via.getBottomLayer().getName() else \
+                        via.getBottomLayer().getName()
+                elif kind == "rect":
+                    if point is None:
+                        fail(f"net {net.getName()}: a patch follows no point")
+                    x1, y1, x2, y2 = values
+                    odb.dbSBox_create(swire, scratch_tech.findLayer(layer), point[0] + x1, point[1] + y1,
+                                      point[0] + x2, point[1] + y2, "NONE")
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+
+
+changed_set = set(changed)
+held = 0
+for net in block.getNets():
+    if net.getName() in changed_set or net.isSpecial():
+        continue
+    hold(net)
+    held += 1
+print(f"a1 route holds {held} nets as special wiring and routes {len(changed)}: {' '.join(changed)}")
+
+# landings as pins
+# each piece of kept upper wiring becomes a pin on the Metal3 enclosure of one of its Via3 cuts, so that the router
+# joins it to the net; the pins live only in this session
+scratch_tech = block.getDb().getTech()
+pin_count = 0
+for name, pieces in landings.items():
+    net = block.findNet(name)
+    for via_name, (_, x, y) in pieces:
+        via = scratch_tech.findVia(via_name)
+        bottom = via.getBottomLayer()
+        boxes = [box for box in via.getBoxes() if box.getTechLayer().getName() == bottom.getName()]
+        bterm = odb.dbBTerm_create(net, f"{LANDING_PIN}{pin_count}")
+        bterm.setIoType("INOUT")
+        bterm.setSigType("SIGNAL")
+        pin = odb.dbBPin_create(bterm)
+        for box in boxes:
+            odb.dbBox_create(pin, bottom, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+        pin.setPlacementStatus("FIRM")
+        pin_count += 1
+step_done("held nets")
+
+# routing of the changed nets
+# Metal1 is reached only through pin access
+tcl("set_thread_count 4")
+tcl(f"set_routing_layers -signal {ROUTE_LAYERS[0]}-{ROUTE_LAYERS[1]} -clock {ROUTE_LAYERS[0]}-{ROUTE_LAYERS[1]}")
+tcl(f"global_route -allow_congestion -congestion_report_file {a1}/route_congestion.rpt")
+step_done("global route")
+tcl(f"detailed_route -output_drc {a1}/route_drc.rpt -verbose 1")
+step_done("detailed route")
+
+# antennas of the changed nets
+# held nets are special and the checker skips them. Repair is by jumpers only, because a diode is a new cell in
+# the base layers.
+antenna_rounds = 0
+while int(tcl(f"check_antennas -report_file {a1}/antennas.rpt")):
+    if antenna_rounds == int(setting("antenna_iterations")):
+        fail(f"antenna violations left after {antenna_rounds} rounds ({a1}/antennas.rpt)")
+    tcl(f"repair_antennas {setting('antenna_cell')} -jumper_only -allow_congestion "
+        f"-ratio_margin {setting('antenna_margin')}")
+    tcl(f"detailed_route -output_drc {a1}/route_drc.rpt -verbose 1")
+    antenna_rounds += 1
+print(f"a1 route antenna rounds {antenna_rounds}")
+step_done("antennas")
+
+# router's own drc report
+with open(f"{a1}/route_drc.rpt") as stream:
+    markers = sum(1 for line in stream if line.startswith("violation type"))
+print(f"a1 route drc markers {markers}")
+if markers:
+    fail(f"the detailed route left {markers} markers ({a1}/route_drc.rpt)")
+if len(block.getInsts()) != cells_before:
+    fail(f"the scratch session holds {len(block.getInsts())} cells, the patched database {cells_before}")
+
+# wires of the changed nets in the patched database
+# the kept upper paths first, then the new route
+layers_used = {}
+for name in changed:
+    source = block.findNet(name).getWire()
+    if source is None:
+        fail(f"changed net {name} has no wire after routing")
+    routed = wire_paths(source, name)
+    for path in routed:
+        for layer in path_layers(block, path):
+            layers_used[layer] = layers_used.get(layer, 0) + 1
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(patched.findNet(name)))
+    for path in kept_paths.get(name, []) + routed:
+        encode(encoder, path, patched)
+    encoder.end()
+outside = sorted(set(layers_used) - CHANGED_LAYERS)
+print("a1 route paths of the new route by layer: " +
+      ", ".join(f"{layer} {count}" for layer, count in sorted(layers_used.items())))
+if outside:
+    fail(f"the new route uses {', '.join(outside)}, outside {' '.join(sorted(CHANGED_LAYERS))}")
+step_done("copy")
+
+odb.write_db(patched_db, f"{a1}/final.odb")
+odb.write_def(patched, f"{a1}/final.def")
+tcl(f"kpr_workdir_report $workdir_before {a1}/route_workdir.txt")
+step_done("write")
+print(f"a1 route total {time.time() - started:.1f} s")
