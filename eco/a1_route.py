@@ -81,6 +81,61 @@ def wire_paths(wire, net_name):
     return paths
 
 
+# shapes of each path, as (layer, box) or (via, origin); the path iterator leaves out patches, which are placed at
+# the point before them
+def wire_shapes(wire, net_name):
+    paths = wire_paths(wire, net_name)
+    shapes = []
+    iterator = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    iterator.begin(wire)
+    while iterator.getNextPath(path):
+        shapes.append([])
+        while iterator.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                shapes[-1].append(("via", via.getName(), *item.getViaXY()))
+            else:
+                box = item.getBox()
+                shapes[-1].append(("box", item.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(),
+                                   box.yMax()))
+    if len(shapes) != len(paths):
+        fail(f"net {net_name}: {len(paths)} paths decoded, {len(shapes)} iterated")
+    tech_of_wire = wire.getBlock().getDb().getTech()
+    for index, (layer, _, operations) in enumerate(paths):
+        point = None
+        for kind, *values in operations:
+            if kind in ("point", "point_ext"):
+                point = values[:2]
+            elif kind == "via":
+                via = tech_of_wire.findVia(values[0])
+                bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+                layer = top if layer == bottom else bottom
+            elif kind == "rect":
+                if point is None:
+                    fail(f"net {net_name}: a patch follows no point")
+                x1, y1, x2, y2 = values
+                shapes[index].append(("box", layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    return paths, shapes
+
+
+objects = {}
+
+
+def add_special(net, shapes):
+    target = net.getBlock()
+    target_tech = target.getDb().getTech()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for kind, name, *values in shapes:
+        key = (target.getId(), kind, name)
+        if key not in objects:
+            objects[key] = target_tech.findVia(name) or target.findVia(name) if kind == "via" else \
+                target_tech.findLayer(name)
+        odb.dbSBox_create(swire, objects[key], *values, "NONE")
+
+
 def encode(encoder, path, block):
     layer, wire_type, operations = path
     block_tech = block.getDb().getTech()
@@ -125,7 +180,8 @@ def landing_pieces(name, paths):
         parent[root(first)] = root(second)
 
     segments = []
-    vias = []
+    first_nodes = []
+    landed = set()
     for layer, _, operations in paths:
         previous = None
         for kind, *values in operations:
@@ -144,20 +200,20 @@ def landing_pieces(name, paths):
                 layer = top if layer == bottom else bottom
                 node = (layer, *previous[1:])
                 join(previous, node)
-                vias.append((values[0], previous))
+                if LANDING_CUT in via_layers(start, values[0]):
+                    landed.add(node)
                 previous = node
+        first_nodes.append(next((layer, *values[:2]) for kind, *values in operations if kind in ("point", "point_ext")))
     for node in list(parent):
         for layer, (x1, y1), (x2, y2) in segments:
             if node[0] == layer and min(x1, x2) <= node[1] <= max(x1, x2) and min(y1, y2) <= node[2] <= max(y1, y2):
                 join(node, (layer, x1, y1))
     pieces = {}
-    for via, node in vias:
-        if LANDING_CUT in via_layers(start, via):
-            pieces.setdefault(root(node), (via, node))
-    if len(pieces) != len({root(node) for node in list(parent)}):
-        fail(f"changed net {name}: a piece of its upper wiring has no {LANDING_CUT} landing")
+    for index, node in enumerate(first_nodes):
+        pieces.setdefault(root(node), []).append(index)
+    if {root(node) for node in landed} != set(pieces):
+        fail(f"changed net {name}: a piece of its kept wiring has no {LANDING_CUT} landing")
     return list(pieces.values())
-
 
 tcl("source flow/config.tcl")
 tcl("source flow/corners.tcl")
@@ -184,25 +240,56 @@ cells_before = len(patched.getInsts())
 step_done("patched database")
 
 # upper wiring of the changed nets
-# a changed net keeps its old wires and vias from Via3 up, because those masks must not change; each connected piece
-# of them is joined again by the new route at one of its Via3 landings on Metal3
+# a changed net keeps its old wires and vias from Via3 up, because those masks must not change, and the Metal3
+# segments and patches at their Via3 landings, which give each landing its minimum area. The router joins each
+# connected piece again at one of its landings.
 start_db = odb.dbDatabase.create()
 odb.read_db(start_db, start_path)
 start = start_db.getChip().getBlock()
+landing_layer = start_db.getTech().findLayer(LANDING_CUT).getLowerLayer().getName()
 kept_paths = {}
 landings = {}
 for name in changed:
     net = start.findNet(name)
     if net is None or net.getWire() is None:
         continue
-    paths = [path for path in wire_paths(net.getWire(), name) if path_layers(start, path) & HELD_LAYERS]
-    if not paths:
+    paths, shapes = wire_shapes(net.getWire(), name)
+    upper = [index for index, path in enumerate(paths) if path_layers(start, path) & HELD_LAYERS]
+    if not upper:
         continue
-    kept_paths[name] = paths
+    points = set()
+    for index in upper:
+        layer, _, operations = paths[index]
+        for (kind, *values), following in zip(operations, operations[1:] + [("end",)]):
+            if kind in ("point", "point_ext") and following[0] == "via" and \
+                    LANDING_CUT in via_layers(start, following[1]):
+                points.add(tuple(values[:2]))
+    for index, (layer, _, operations) in enumerate(paths):
+        if index in upper or layer != landing_layer or any(kind == "via" for kind, *_ in operations):
+            continue
+        ends = [tuple(values[:2]) for kind, *values in operations if kind in ("point", "point_ext")]
+        (x1, y1), (x2, y2) = ends[0], ends[-1]
+        if any(min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) for x, y in points):
+            upper.append(index)
+    kept_paths[name] = [paths[index] for index in sorted(upper)]
+    kept_shapes = [shapes[index] for index in sorted(upper)]
 
-    landings[name] = landing_pieces(name, paths)
+    # pin shapes of each piece, its shapes on the landing layer
+    landings[name] = []
+    for piece in landing_pieces(name, kept_paths[name]):
+        boxes = []
+        for index in piece:
+            for kind, shape_name, *values in kept_shapes[index]:
+                if kind == "box" and shape_name == landing_layer:
+                    boxes.append(tuple(values))
+                elif kind == "via":
+                    x, y = values
+                    boxes += [(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                              for box in start_db.getTech().findVia(shape_name).getBoxes()
+                              if box.getTechLayer().getName() == landing_layer]
+        landings[name].append(boxes)
 kept_count = sum(len(paths) for paths in kept_paths.values())
-print(f"a1 route keeps {kept_count} upper paths of {len(kept_paths)} changed nets, in "
+print(f"a1 route keeps {kept_count} paths of {len(kept_paths)} changed nets, in "
       f"{sum(len(pieces) for pieces in landings.values())} pieces")
 step_done("upper wiring")
 
@@ -221,39 +308,8 @@ step_done("scratch session")
 def hold(net):
     wire = net.getWire()
     if wire is not None:
-        swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        paths.begin(wire)
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                if item.isVia():
-                    x, y = item.getViaXY()
-                    odb.dbSBox_create(swire, item.getTechVia() or item.getVia(), x, y, "NONE")
-                else:
-                    box = item.getBox()
-                    odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
-                                      "NONE")
-
-        # patches, which the path iterator leaves out, each placed at the point before it
-        scratch_tech = block.getDb().getTech()
-        for layer, _, operations in wire_paths(wire, net.getName()):
-            point = None
-            for kind, *values in operations:
-                if kind in ("point", "point_ext"):
-                    point = values[:2]
-                elif kind == "via":
-                    via = scratch_tech.findVia(values[0])
-                    layer = via.getTopLayer().getName() if layer == via.getBottomLayer().getName() else \
-                        via.getBottomLayer().getName()
-                elif kind == "rect":
-                    if point is None:
-                        fail(f"net {net.getName()}: a patch follows no point")
-                    x1, y1, x2, y2 = values
-                    odb.dbSBox_create(swire, scratch_tech.findLayer(layer), point[0] + x1, point[1] + y1,
-                                      point[0] + x2, point[1] + y2, "NONE")
+        _, shapes = wire_shapes(wire, net.getName())
+        add_special(net, [shape for path_shapes in shapes for shape in path_shapes])
         odb.dbWire_destroy(wire)
     net.setSpecial()
 
@@ -268,24 +324,23 @@ for net in block.getNets():
 print(f"a1 route holds {held} nets as special wiring and routes {len(changed)}: {' '.join(changed)}")
 
 # landings as pins
-# each piece of kept upper wiring becomes a pin on the Metal3 enclosure of one of its Via3 cuts, so that the router
-# joins it to the net; the pins live only in this session
-scratch_tech = block.getDb().getTech()
+# each piece of kept wiring becomes one pin of its net, shaped as its Metal3 wires, patches and Via3 enclosures, so
+# that the router joins it to the net and keeps other nets clear of it. The router takes one pin a terminal
+# (DRT-0302) and routes no net that has special wiring, and the pins live only in this session.
+pin_layer = block.getDb().getTech().findLayer(landing_layer)
 pin_count = 0
 for name, pieces in landings.items():
     net = block.findNet(name)
-    for via_name, (_, x, y) in pieces:
-        via = scratch_tech.findVia(via_name)
-        bottom = via.getBottomLayer()
-        boxes = [box for box in via.getBoxes() if box.getTechLayer().getName() == bottom.getName()]
+    for boxes in pieces:
         bterm = odb.dbBTerm_create(net, f"{LANDING_PIN}{pin_count}")
         bterm.setIoType("INOUT")
         bterm.setSigType("SIGNAL")
         pin = odb.dbBPin_create(bterm)
         for box in boxes:
-            odb.dbBox_create(pin, bottom, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            odb.dbBox_create(pin, pin_layer, *box)
         pin.setPlacementStatus("FIRM")
         pin_count += 1
+print(f"a1 route joins {pin_count} pieces of kept wiring at their landings")
 step_done("held nets")
 
 # routing of the changed nets
