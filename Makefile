@@ -383,7 +383,7 @@ HELD_NETS_CHECK := python3 scripts/check_held_nets.py
 
 eco-a1: a1-sources a1-synth a1-patch held-nets-selftest compare-layers-selftest $(A1_DIR)/final.odb
 	$(HELD_NETS_CHECK) $(ECO_DIR)/final.def $(A1_DIR)/final.def $(A1_DIR)/changed_nets.txt | tee $(A1_DIR)/held_nets.txt
-	$(COMPARE_LAYERS) $(ECO_DIR)/final.gds $(A1_DIR)/final.gds --out $(A1_DIR)/layers.txt > $(A1_DIR)/layers.log
+	$(COMPARE_LAYERS) $(ECO_DIR)/final.gds $(A1_DIR)/final.gds --out $(A1_DIR)/layers.txt | tee $(A1_DIR)/layers.log
 
 $(A1_DIR)/route.inputs: $(A1_DIR)/patched.odb $(A1_DIR)/changed_nets.txt $(ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/banned.txt \
     eco/a1_route.py eco/a1_final.tcl eco/a1_crossing.py flow/config.tcl flow/corners.tcl flow/stream.py flow/picture.py \
