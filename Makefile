@@ -623,7 +623,6 @@ handoff-sdc-eco: $(ECO_DIR)/final.gds
 # A1's RTL and bench are patches on copies under build/a1, so that the frozen sources still build A0
 .PHONY: a1-sources a1-synth a1-patch
 A1_SOURCES := build/a1
-A1_DIR := build/$(DESIGN)_a1
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))')
 
 # a hunk that needs an offset or fuzz fails as well, because the patch must match the frozen sources exactly
