@@ -316,6 +316,8 @@ $(ECO_DIR)/eco.inputs: $(BUILD_DIR)/final.gds $(KIT_UPDATE_DIR)/banned.txt eco/e
 	@{ sha256sum $(filter-out FORCE,$^) $(BUILD_DIR)/final.odb; openroad -version; } > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.gds ;
+
 $(ECO_DIR)/final.gds: $(ECO_DIR)/eco.inputs
 	$(OPENROAD) eco/eco.tcl | tee $(ECO_DIR)/eco.log
 	BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/stream.py $(ECO_DIR)/final.def $@
@@ -666,7 +668,14 @@ A1_CASES := tests/cases/a1_patch
 A1_COMPARE := python3 eco/netsim.py --liberty $(A1_LIBERTY) --registers $(A1_CASES)/spare_registers.txt \
     --inserted 'scan_out*'
 
-a1-patch: a1-patch-selftest $(A1_DIR)/synth.v
+a1-patch: a1-patch-selftest $(A1_DIR)/patched.odb
+
+$(A1_DIR)/patch.inputs: $(A1_DIR)/synth.v $(ECO_DIR)/final.odb eco/a1_patch.py eco/netsim.py FORCE
+	@mkdir -p $(A1_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); openroad -version; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(A1_DIR)/patched.odb $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/patch.inputs
 	test -f $(ECO_DIR)/final.odb || { echo "error: $(ECO_DIR)/final.odb is missing"; exit 1; }
 	$(OPENROAD_PYTHON) eco/a1_patch.py --database $(ECO_DIR)/final.odb --synth $(A1_DIR)/synth.v --out $(A1_DIR) \
 	    --liberty $(A1_LIBERTY) --lef $(A1_MACRO_LEF) --inserted 'scan_out*' | tee $(A1_DIR)/patch.log
