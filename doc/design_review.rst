@@ -7,7 +7,8 @@ with its failing case. Rows L1 to L5 cover limits, errors and mode changes, rows
 O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and tile rules, row P1 the routing of the
 strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review of the clock plan
 of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan chains, and row C8
-from its release run. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
+from its release run. Rows S1 to S15 come from the review of the spare-cell plan of revision A0 and the
+metal-only ECO plan of revision A1 (release 1.2). Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
 medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
@@ -222,3 +223,109 @@ medium for a budget or goal that fails without a change of plan, and low for a r
      - None in release 1.1: the lead target is listed as open. The lead is to be set again on the routed
        database, by changing the branches' delay buffers before the repair rounds.
      - ``make clock-tree`` of run r38 (macro clock pins table), setup at the slow corner in the sign-off of r39
+   * - S1
+     - The A1 route would route every net whose pins change on Metal1 to Metal3 only. Existing nets that gain a load
+       (``u_outfifo.kp_release_q``, the ``kp_valid`` port net, the AHB reset) run up to 1.2 mm and can have Metal4 and
+       Metal5 segments, whose removal changes the Via3 and Metal4 masks.
+     - high
+     - An existing net keeps every shape. A new load gets a branch on Metal1 to Metal3 to the nearest shape of its net
+       on those layers, and a load taken off loses only its stub. The DEF comparison fails on any shape of a changed
+       net on Via3 or above that is not kept.
+     - ``make eco-a1`` (net-by-net DEF comparison, GDS layer comparison), frozen layers in the sign-off of
+       ``dundalk_kpr_a1``
+   * - S2
+     - The spare flops had no scan input, so A1's synchronizer could be neither loaded nor observed by the tester, and
+       the block would no longer be full scan.
+     - high
+     - Every spare flop is a drive-2 scan flop with reset (``sg13g2_sdfrbpq_2``), stitched into a chain of its own
+       clock with D tied low and RESET_B tied high, so it shifts. A flop that an ECO takes into use stays on its
+       chain.
+     - ``scripts/check_chains.py`` and ``scripts/scan_sim.py`` on A0, the kit-update ECO and A1
+   * - S3
+     - OpenDB refuses to connect or disconnect a pin of a dont_touch instance (ODB-0369, ODB-0370), so the patch step
+       fails on every spare gate, and no check covers the spares of A1.
+     - medium
+     - The patch clears dont_touch on each spare while it connects it and sets it again after. ``check_spares.py`` has
+       an A1 mode with the list of spares used.
+     - ``make eco-a1``, ``check_spares.py`` on A1
+   * - S4
+     - One group carried the only two ``hclk`` spare flops and A1 takes both. A1 also needs three inverters where the
+       group had two, since every positive AND or OR costs an inverter.
+     - medium
+     - The groups in the AHB region carry eight ``hclk`` spare flops in all, and every group holds four inverters, an
+       AND2 and an OR2.
+     - spare stage of the 1.2 build (``spares.txt``), patch report of ``make eco-a1``
+   * - S5
+     - Every spare flop is on the ungated clock, and a group had one multiplexer, so a register with an enable costs
+       one group a bit.
+     - medium
+     - Every group holds two multiplexers. A spare clock gate is not provided, because each would bring a gate and a
+       leaf into the clock tree, about 128 buffers for 64 groups, against 74 of room under the limit of 1,571 clock
+       buffers.
+     - the plan
+   * - S6
+     - Reach was measured in straight lines across macros. In the west arm a group 480 um away along the axes is 1,634
+       um away on Metal1 to Metal3, which cannot cross a macro.
+     - medium
+     - Reach is measured as a path around the macros, every channel and band holds a group, and the patch picks spares
+       by the same measure.
+     - spare stage of the 1.2 build (reach figures), patch report of ``make eco-a1``
+   * - S7
+     - Hold at the fast corner on a rewired path between gate trees can need 0.27 to 0.5 ns, and a spare buffer gives
+       0.045 ns.
+     - medium
+     - Each candidate tap is timed for hold at the fast corner before it is taken, and detours on Metal2 and Metal3
+       come before spare buffers.
+     - hold at the fast corner in the sign-off of ``dundalk_kpr_a1``
+   * - S8
+     - A spare buffer put at a failing input sees the same Metal2 leg, so it does not cure an antenna violation (ratio
+       1,857 on a 1,013 um leg into a flop input).
+     - medium
+     - The route joins each input to Metal3 within 100 um, and each group carries a spare antenna diode.
+     - antenna and DRC in the sign-off of ``dundalk_kpr_a1``
+   * - S9
+     - The plan did not say how A1 treats metal fill on Metal1 to Metal3.
+     - medium
+     - None needed. The block carries no metal fill, which the chip adds, and its filler cells are base layers that A1
+       keeps.
+     - GDS layer comparison of ``make eco-a1`` (every datatype)
+   * - S10
+     - The equivalence check pairs registers by name, and the synchronizer's spare flops keep their spare names.
+     - medium
+     - The spares keep their names, so that the frozen placement check holds. If the equivalence check cannot pair
+       them by function, they are renamed to A1's register names and listed under the frozen check's exceptions.
+     - equivalence in the sign-off of ``dundalk_kpr_a1``
+   * - S11
+     - The plan placed ``kp_valid_q`` at the re-entrant corner in one place and at (1031, 1168) um in another, and the
+       tap buffer's stub adds 20 to 39 fF, 50 to 90 ps at the slow corner, to the port with the least time inside the
+       block.
+     - medium
+     - Positions are taken from the database. The tap comes from the group nearest to the existing ``kp_valid``
+       wiring, and the keypoint port is timed at the slow corner under the update before it is accepted.
+     - setup at the slow corner in the sign-off of ``dundalk_kpr_a1``
+   * - S12
+     - The cost table left out the clock power of the clocked spare flops and about 21 clock buffers, one of them on
+       the full lowest upper level of ``clk``.
+     - low
+     - The cost table gives the clock buffers and clock power of the 1.2 build.
+     - ``make clock-tree`` and power in the sign-off of the 1.2 build
+   * - S13
+     - The cost table said that run r38 has no tie nets, though the reset pins of flops without reset and the SRAMs'
+       test pins are tied.
+     - low
+     - The row gives r38's tie nets.
+     - the plan
+   * - S14
+     - The simulation that finds changed points had no pattern count, and a register decode is met by one random
+       pattern in 4,096.
+     - low
+     - At least 65,536 patterns, half of them with a mapped offset in the AHB address-phase registers. The sign-off's
+       equivalence check proves the result.
+     - patch report of ``make eco-a1``, equivalence of ``dundalk_kpr_a1``
+   * - S15
+     - The plan did not square 1,216 cells that serve no function in A0 with the requirement that every cell serve the
+       function.
+     - low
+     - The specification states that the spares are the one exception, kept so that a fix can be made on Metal1 to
+       Metal3 alone.
+     - the plan

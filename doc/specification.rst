@@ -783,8 +783,9 @@ left release 1.0 with 3,143 clock buffers, up to 29 stages and 4.36 ns of insert
 registers (run r35). In the revised tree every register of a clock passes the same kinds of stage in the same
 order, and each buffer is sized for its own load.
 
-``clk`` enters on the west edge at y = 428 um. Repeaters every 500 um run straight from the pin to the root, which
-stands at the centre of the loads of the upper levels in the hub. Below the root the levels are:
+``clk`` enters on the west edge at y = 428 um. Repeaters about 500 um apart (the distance divided by 500 um and
+rounded) run straight from the pin to the root, which stands at the centre of the loads of the upper levels in the
+hub. Below the root the levels are:
 
 ==========  ===========================================  ======================  ==============================
 Level       Count                                        Loads                   Placement

@@ -122,7 +122,8 @@ proc kpr_build_clock {port gate_master free_levels upper_cells upper_size trunk_
     lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
     lassign [lindex $items 0] root_x root_y load
     set distance [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($units)}]
-    set repeaters [expr {max(1, int(ceil($distance / $trunk_step)))}]
+    # rounded, not ceiled: a root 17 um past three steps took a fourth repeater and 0.2 ns on every register
+    set repeaters [expr {max(1, int(round($distance / $trunk_step)))}]
     for {set index $repeaters} {$index >= 1} {incr index -1} {
         set share [expr {double($index - 1) / $repeaters}]
         set x [expr {($pin_x + ($root_x - $pin_x) * $share) / $units}]
