@@ -9,6 +9,7 @@
 set fix_rounds 4
 set pin_buffer sg13g2_buf_4
 source flow/macro_pins.tcl
+source flow/macro_lead.tcl
 
 # snapshot of every signal and clock net's pins and every instance's master
 set block [ord::get_db_block]
@@ -72,6 +73,10 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
     report_slack $build/slack_8_fix${round}_start.txt
     set misses [fix_misses]
+    set lead_plan [kpr_macro_lead_plan]
+    dict for {bank entry} $lead_plan {
+        lappend misses [format "macro clock lead of bank %d %.3f ns" $bank [expr {[lindex $entry 0] * 1e9}]]
+    }
     puts "post-route repair round $round on $spef_name: [expr {[llength $misses] ? [join $misses {, }] : {no miss}}]"
     if {![llength $misses]} break
     # a round that leaves the same misses as the one before made no progress: in r28 rounds 2 to 4 each resized a
@@ -88,6 +93,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     set_thread_count $threads
     kpr_congestion_report $build/fix_congestion.rpt
     global_route -start_incremental -allow_congestion
+    set lead_edits [kpr_macro_lead_apply $lead_plan]
     set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_ $macro_pin_margin]
     puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
     set driver_buffers [kpr_buffer_driver_pins $driver_buffer fix_driver_buffer_${round}_ $driver_pin_margin \
@@ -108,7 +114,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             lappend unchanged $inst
         }
     }
-    if {!$changed} {
+    if {!$changed && !$lead_edits} {
         estimate_parasitics -placement
         global_route -end_incremental -allow_congestion
         puts "post-route repair round $round changed nothing, misses left: [join $misses {, }]"

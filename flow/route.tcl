@@ -98,7 +98,8 @@ write_db $build/8_first_route.odb
 # routed timing
 kpr_routed_reports $build 8_first_route
 
-# post-route repair in the same session, whose detailed router then routes only the changed nets
+# post-route repair and macro clock leads in the same session, whose detailed router then routes only the changed
+# nets
 source flow/fix.tcl
 
 kpr_workdir_report $workdir_before $build/route_workdir.txt
