@@ -94,6 +94,15 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     kpr_congestion_report $build/fix_congestion.rpt
     global_route -start_incremental -allow_congestion
     set lead_edits [kpr_macro_lead_apply $lead_plan]
+    # the estimator refuses the repairs below while the nets that the lead changed are pending (EST-0104), and a
+    # global-route estimate here stopped a later buffer insertion with a segmentation fault, so a placement estimate
+    # clears them and the extraction is read again over it
+    if {$lead_edits} {
+        estimate_parasitics -placement
+        dict for {corner scale} $corner_cap_scale {
+            read_spef -corner $corner $build/$spef_name.$corner.spef
+        }
+    }
     set pin_buffers [kpr_buffer_macro_pins $pin_buffer fix_pin_buffer_${round}_ $macro_pin_margin]
     puts "post-route repair round $round put $pin_buffers buffers beside macro pins"
     set driver_buffers [kpr_buffer_driver_pins $driver_buffer fix_driver_buffer_${round}_ $driver_pin_margin \
