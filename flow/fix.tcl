@@ -95,8 +95,8 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     global_route -start_incremental -allow_congestion
     set lead_edits [kpr_macro_lead_apply $lead_plan]
     # the estimator refuses the repairs below while the nets that the lead changed are pending (EST-0104), and a
-    # global-route estimate here stopped a later buffer insertion with a segmentation fault, so a placement estimate
-    # clears them and the extraction is read again over it
+    # global-route estimate here stopped a later buffer insertion with a floating-point exception (runs/r40), so a
+    # placement estimate clears them and the extraction is read again over it
     if {$lead_edits} {
         estimate_parasitics -placement
         dict for {corner scale} $corner_cap_scale {

@@ -1,8 +1,6 @@
 # macro clock lead on routed parasitics
-# The lead is set at the clock tree stage on placement parasitics, and routing brings the bank slices 0.3 to 0.4 ns
-# earlier than the branches (runs/r38). The repair rounds measure it again on the extraction that they read and
-# change the delay buffers beside each macro clock pin that is off the lead; the round's detailed route then routes
-# the changed nets.
+# routing brings the bank slices 0.3 to 0.4 ns closer to the macro clocks than the placement estimate of the clock
+# tree stage (runs/r38), so the repair rounds set the lead again on the extraction that they read
 
 # a change must bring a lead this much nearer the target, so that a lead near the edge of the tolerance does not
 # swing by one buffer each round

@@ -470,3 +470,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.019 (ECO +0.021)
      - 0
      - 0 (kit deck)
+   * - :doc:`r40_sram_lead_routed`
+     - 9699b4d (r38's ``7_cts.odb``), route stage, final and part of the sign-off
+     - route stage; SRAM clock leads set again on the first routed extraction, 0.631 to 0.760 ns at the slow corner
+     - 42,108
+     - 1,075,428 cell area (``make clock-tree``)
+     - +0.285 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0 (kit deck)
