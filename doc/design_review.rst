@@ -220,9 +220,11 @@ medium for a budget or goal that fails without a change of plan, and low for a r
        slices 0.3 to 0.4 ns earlier than their estimate and the branches less, so the routed leads are 0.44 to
        0.75 ns and six of the ten banks lie outside 0.7 +/- 0.1 ns. The read paths still meet setup.
      - medium
-     - None in release 1.1: the lead target is listed as open. The lead is to be set again on the routed
-       database, by changing the branches' delay buffers before the repair rounds.
-     - ``make clock-tree`` of run r38 (macro clock pins table), setup at the slow corner in the sign-off of r39
+     - None in release 1.1, where the lead target stayed open. From release 1.2 the route stage sets the lead
+       again on routed parasitics at the start of each repair round, by removing or adding the branches' delay
+       buffers (0.631 to 0.760 ns in run r40).
+     - ``make clock-tree`` of runs r38 and r40 (macro clock pins table), setup at the slow corner in the sign-off of
+       r39 and r40
    * - S1
      - The A1 route would route every net whose pins change on Metal1 to Metal3 only. Existing nets that gain a load
        (``u_outfifo.kp_release_q``, the ``kp_valid`` port net, the AHB reset) run up to 1.2 mm and can have Metal4 and

@@ -861,9 +861,15 @@ too late. ``sg13g2_buf_2`` in series beside the pin then bring it to 0.7 ns befo
 slice within 50 ps at the clock tree stage. The trunk sees one small input for each branch, and the upper levels
 none. The lead is set on placement parasitics, which overstate the delay of the long nets of the gate trees more
 than that of the branches, whose delay lies mostly in their buffers. Routing therefore brings the slices 0.3 to
-0.4 ns earlier and the leads of run r38 down to 0.44 to 0.75 ns, four of the ten within 0.6 to 0.8 ns. The lead is
-to be set again on the routed database, where the branches' delay buffers can be changed before the repair
-rounds.
+0.4 ns earlier, and the leads of run r38 came out at 0.44 to 0.75 ns.
+
+The route stage therefore sets the leads again on routed parasitics (``flow/macro_lead.tcl``). At the start of each
+repair round it measures the ten leads at the slow corner on the round's extraction. A branch more than 50 ps off
+0.7 ns loses delay buffers from the pin end if it is late, or gains them if it is early, whenever that brings it
+at least 20 ps closer. A late branch without delay buffers loses its pin buffer, so that its last repeater drives
+the pin, with an antenna diode beside the pin. The round's legalization and ECO route then carry the change. On
+r38's clock tree this gave 0.631 to 0.760 ns (run r40). Two banks stay more than 50 ps early, because the next
+buffer step would take them past 0.75 ns.
 
 A read launched 0.7 ns early arrives at most 6.0 ns after the slice clock, which leaves 8.333 - 0.25 - 6.0 =
 2.08 ns for the wire to the landing register and its setup, against 1.38 ns without the lead. With 5% of
