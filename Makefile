@@ -121,10 +121,16 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) overview || status=1; \
 	if ! wait $$eco; then echo "error: make eco failed ($(SIGNOFF_LOGS)/eco.log)"; tail -n 30 $(SIGNOFF_LOGS)/eco.log; status=1; fi; \
 	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco_signoff=$$!; \
+	a1_signoff=""; \
+	if $(MAKE) eco-a1 > $(SIGNOFF_LOGS)/eco_a1.log 2>&1; then \
+	    $(MAKE) signoff-a1 > $(SIGNOFF_LOGS)/signoff_a1.log 2>&1 & a1_signoff=$$!; \
+	else echo "error: make eco-a1 failed ($(SIGNOFF_LOGS)/eco_a1.log)"; tail -n 30 $(SIGNOFF_LOGS)/eco_a1.log; status=1; fi; \
 	$(MAKE) handoff-eco || status=1; \
 	$(MAKE) clock-tree-eco || status=1; \
+	if [ -n "$$a1_signoff" ]; then $(MAKE) handoff-a1 || status=1; fi; \
 	wait $$eco_signoff || status=1; \
 	cat $(SIGNOFF_LOGS)/signoff_eco.log; \
+	if [ -n "$$a1_signoff" ]; then wait $$a1_signoff || status=1; cat $(SIGNOFF_LOGS)/signoff_a1.log; fi; \
 	exit $$status
 
 # files that a flow session left in the working directory
