@@ -926,6 +926,134 @@ entries, solver stages, threshold and hold registers) are clocked through ``kpr_
 ``test_mode`` at 1 the core reset synchronizer is bypassed, so ``rst_n`` controls the core reset directly.
 
 
+Spare cells
+===========
+
+Revision A0 (release 1.2) places spare cells in the base layers, so that a fix found after tape-out can be made in
+the metal layers alone (revision A1). The spares come from the flow and not from the RTL, so the RTL and the
+testbench of release 1.1 are unchanged. The stage ``5_spares.odb`` places them after global placement with
+``flow/spares.py``, from the plan in ``flow/spare_plan.tcl``, which ``scripts/check_spares.py`` also reads.
+
+Group
+-----
+
+Spares are meant for fixes that are not yet known, so every group holds the same small set of cells:
+
+==================  ===================  =====  ==============
+Kind                Cell                 Count  Area (um2)
+==================  ===================  =====  ==============
+inverter            ``sg13g2_inv_2``     2      14.52
+NAND2               ``sg13g2_nand2_1``   2      14.52
+NOR2                ``sg13g2_nor2_1``    2      14.52
+AND-OR-invert       ``sg13g2_a21oi_1``   1      9.07
+OR-AND-invert       ``sg13g2_o21ai_1``   1      9.07
+multiplexer         ``sg13g2_mux2_1``    1      18.14
+XOR                 ``sg13g2_xor2_1``    1      14.52
+buffer              ``sg13g2_buf_2``     1      9.07
+buffer              ``sg13g2_buf_4``     1      14.52
+flop with reset     ``sg13g2_dfrbp_1``   2      105.24
+tie low             ``sg13g2_tielo``     4      29.03
+tie high            ``sg13g2_tiehi``     1      7.26
+group                                    19     259.46
+==================  ===================  =====  ==============
+
+Every cell is legal under the late kit update. The buffers start at drive 2 because the update bans
+``sg13g2_buf_1``, and the flop is the plain ``sg13g2_dfrbp_1`` with both outputs, because the update bans the
+drive-1 scan flops and a spare flop stays out of the chains in any case. The ECO of the kit update swaps only
+banned masters, so it never touches a spare.
+
+Count and position
+------------------
+
+The logic of run r38 takes 1,075,823 um\ :sup:`2` without the macros. One to two percent of it is 10,758 to
+21,516 um\ :sup:`2`, or 41 to 83 groups. The plan uses 64 groups (1,216 cells, 16,605 um\ :sup:`2`, 1.54%),
+because a power of two divides the placement evenly by bisection.
+
+The placed cells are split by recursive bisection along the longer side of their box into 64 regions of equal
+cell area, about 15,840 um\ :sup:`2` each on the placement of run r38. The groups therefore follow the logic
+density and the data flow over both arms of the L. A group stands at the cell of its region nearest to the
+region's area centroid, which keeps it off the macros, and its cells are legalized there with every other cell
+locked. On r38's placement 43 groups fall in the corner quadrant, 13 in the west arm and 8 in the south arm, and
+the cells of a group lie within 50 um of its position.
+
+The distance from every register to the nearest group position, measured along the axes on r38's placement, is
+94 um on average. 90% of the registers lie within 150 um of a group and 95% within 178 um. The farthest is 342 um
+away, a write data flop of bank 2 in the channel of scale 1.
+
+Connections
+-----------
+
+Every input of a group's cells except the flop clocks is tied low to one of the group's own ``sg13g2_tielo``
+cells. A group has 27 such pins, so four tie cells keep within the library's fanout limit of 8 (seven pins on
+three of them and six on the fourth). Every output is left open, so no spare loads a functional net. The
+``sg13g2_tiehi`` cell has no load and is itself a spare. An ECO takes a spare by moving its inputs from the tie
+net to functional nets and connecting its output.
+
+Every spare gate and tie cell is marked dont_touch, so repair_design, repair_timing (setup and hold) and
+remove_buffers neither resize nor remove it. Every spare, flops included, is placed FIRM. Later legalization in
+stitching, clock tree, routing repair and the kit update's ECO treats a FIRM cell as fixed, and OpenDB refuses
+to move one.
+
+Clocking and reset
+------------------
+
+The spare flops are clocked in the base layers. A metal-only ECO could hang an unclocked flop only on an existing
+leaf, most of which already drive the fanout limit of 8, and the new load would move that leaf's arrival. Each
+spare flop hangs on the clock net of its domain's port as an ordinary ungated
+register, and the tree builder gives it leaves and middles like the other ungated registers and balances it with
+them. The flops are not marked dont_touch, because the tree builder inserts its buffers on the sink nets and
+stops with ODB-0370 at a dont_touch sink. Their data and reset inputs are constant, so no timing repair takes
+them up.
+
+A group whose region holds at least half ``hclk`` registers clocks its flops on ``hclk``, and every other group
+on ``clk``. On r38's placement this is one group, beside the AHB-Lite slave on the south edge, whose region holds
+140 of the 163 ``hclk`` registers. Of the 128 spare flops, 126 are on ``clk`` and 2 on ``hclk``. The ungated
+registers of ``clk`` grow from 503 to 629, which adds about 16 leaves with their middles and stand-in buffers, and
+those of ``hclk`` from 82 to 84 within the same 11 leaves.
+
+``RESET_B`` and ``D`` are tied low, so a spare flop is held in reset from power-up with ``Q`` at 0 and ``Q_N``
+at 1, whatever its clock does. It is never unknown in a four-state simulation. An ECO that uses a spare flop must
+connect ``RESET_B`` to the reset of the flop's domain.
+
+Scan
+----
+
+The spare flops have no scan input, so stitching leaves them out and every functional flop is still a scan flop.
+The spares move no other cell, so the chains are those of run r38, with 8,503 flops in eight chains, 197.5 mm of
+scan wire and 684 steps between gate trees. The floorplan check and the chain check count the functional flops
+only. A flop that an ECO takes into use is not scanned. The tester can neither load nor observe it, and the logic
+around it is tested only through the scan flops that it meets.
+
+Cost
+----
+
+=========================================  ===============================  =========================
+Figure                                     Run r38                          Spares
+=========================================  ===============================  =========================
+cell area                                  1,075,823 um\ :sup:`2`           +16,605 um\ :sup:`2`
+utilization over the L after placement     55.42%                           55.78% (limit 60%)
+standard-cell leakage, slow corner         65.0 uW                          +0.86 uW
+tie nets                                   none                             256 nets, 1,728 pins
+tie wire, half perimeter                   4,855 mm of routed signal wire   9.5 mm
+clock sinks                                8,503 registers                  +126 on ``clk``, +2 on
+                                                                            ``hclk``
+=========================================  ===============================  =========================
+
+The leakage figures are the slow-corner Liberty's average over input states, and a spare sits in one state, so
+they are estimates. The tie wire is measured on the half perimeters of the tie nets at the spare stage.
+
+Checks
+------
+
+``scripts/check_spares.py`` reads a database and the plan, and fails unless every planned spare is present and no
+other, of its cell, placed FIRM inside the die, marked dont_touch if and only if it is not a flop, with every
+input on a tie of its own group, every output but a tie's unloaded, each tie within the fanout limit and within
+its group, each flop clock reaching a clock port, and no spare on a chain. Given a start database it also fails
+when a spare has changed its master, place or orientation since then. ``make signoff`` runs it on the frozen
+database against ``5_spares.odb`` and on the ECO database against the frozen one, and ``make spares-selftest``
+shows it failing on a spare moved and on an input left untied.
+
+
 Late kit update
 ===============
 
