@@ -60,15 +60,17 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.inputs
 	$(OPENROAD) flow/place.tcl | tee $(BUILD_DIR)/place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.png
 
-.PHONY: stitch cts route final gds
+.PHONY: spares stitch cts route final gds
 
+spares: $(BUILD_DIR)/5_spares.odb
 stitch: $(BUILD_DIR)/6_stitch.odb
 cts: $(BUILD_DIR)/7_cts.odb
 route: $(BUILD_DIR)/8_route.odb
 final: $(BUILD_DIR)/final.gds
 gds: final
 
-$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
+$(BUILD_DIR)/5_spares.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/spare_plan.tcl flow/spares.py
+$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_spares.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
     scripts/check_chains.py \
     constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/corners.tcl flow/cts.tcl \
@@ -77,6 +79,9 @@ $(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/corners
     flow/macro_pins.tcl \
     scripts/report_clocks.tcl scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
+
+$(BUILD_DIR)/5_spares.odb: $(BUILD_DIR)/5_spares.inputs
+	$(OPENROAD_PYTHON) flow/spares.py | tee $(BUILD_DIR)/spares.log
 
 $(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/6_stitch.inputs
 	$(OPENROAD_PYTHON) flow/stitch.py | tee $(BUILD_DIR)/stitch.log

@@ -10,7 +10,7 @@ build = os.environ["BUILD_DIR"]
 tech = Tech()
 design = Design(tech)
 design.evalTclString("source flow/config.tcl")
-design.evalTclString(f"read_db {build}/5_place.odb")
+design.evalTclString(f"read_db {build}/5_spares.odb")
 block = design.getBlock()
 units = block.getDbUnitsPerMicron()
 
