@@ -115,6 +115,8 @@ signoff: $(BUILD_DIR)/final.gds
 	python3 scripts/xcheck.py $(BUILD_DIR)/final.v || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt || status=1; \
+	$(MAKE) spares-selftest || status=1; \
+	$(SPARE_CHECK) $(BUILD_DIR)/final.odb --frozen $(BUILD_DIR)/5_spares.odb --chains $(BUILD_DIR)/chains.txt || status=1; \
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/feeds.toml && \
 	    cmp $(BUILD_DIR)/feeds.toml signoff/$(DESIGN).feeds.toml || status=1; \
 	for corner in slow typ fast; do \
@@ -185,6 +187,26 @@ overview: $(BUILD_DIR)/final.gds
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# spare cells
+# the check must pass on two small groups and reject a spare moved against its start and an input left untied
+.PHONY: spares-selftest
+SPARE_CHECK := $(OPENROAD_PYTHON) scripts/check_spares.py
+SPARE_CASES := tests/cases/spares
+SPARE_SELFTEST := $(BUILD_DIR)/spares_selftest
+
+spares-selftest:
+	mkdir -p $(SPARE_SELFTEST)
+	$(SPARE_CHECK) $(SPARE_CASES)/good.def --plan $(SPARE_CASES)/plan.tcl > $(SPARE_SELFTEST)/good.log
+	if $(SPARE_CHECK) $(SPARE_CASES)/moved.def --frozen $(SPARE_CASES)/good.def --plan $(SPARE_CASES)/plan.tcl \
+	    > $(SPARE_SELFTEST)/moved.log; then \
+	    echo "error: the spare check accepts a spare moved since the start database"; exit 1; fi
+	grep -F "error: spare_g1_nand2_0 moved from" $(SPARE_SELFTEST)/moved.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/moved.log)" = 1
+	if $(SPARE_CHECK) $(SPARE_CASES)/untied.def --plan $(SPARE_CASES)/plan.tcl > $(SPARE_SELFTEST)/untied.log; then \
+	    echo "error: the spare check accepts an input without its tie"; exit 1; fi
+	grep -Fx "error: spare_g0_xor2_0/B is not on a tie cell of group 0" $(SPARE_SELFTEST)/untied.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/untied.log)" = 1
 
 # hand-off package
 # one OpenROAD session a view, because with two corners loaded the fast model takes the slow corner's delays.
@@ -374,6 +396,7 @@ signoff-eco: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(ECO_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
+	$(SPARE_CHECK) $(ECO_DIR)/final.odb --frozen $(BUILD_DIR)/final.odb --chains $(BUILD_DIR)/chains.txt || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
 

@@ -1,0 +1,194 @@
+import argparse
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+from kit_update import BANNED  # noqa: E402
+
+parser = argparse.ArgumentParser(description="spare cells of a database against the spare plan")
+parser.add_argument("database", help="database (.odb) or DEF read with the kit's LEF")
+parser.add_argument("--frozen", help="start database whose spares this one must keep in master and place")
+parser.add_argument("--chains", help="chain list of the stitching step")
+parser.add_argument("--plan", default="flow/spare_plan.tcl")
+options = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/config.tcl")
+design.evalTclString(f"source {options.plan}")
+
+
+def setting(name):
+    return design.evalTclString(f"set {name}")
+
+
+group_count = int(setting("spare_groups"))
+table = setting("spare_cells").split()
+plan = [(table[at], table[at + 1], int(table[at + 2])) for at in range(0, len(table), 3)]
+flop_kind = setting("spare_flop_kind")
+tie_kind = setting("spare_tie_kind")
+tie_count = {kind: count for kind, _, count in plan}[tie_kind]
+clock_pin = setting("spare_clock_pin")
+tie_fanout = int(setting("tie_fanout"))
+clock_ports = design.evalTclString("dict keys $scan_chains").split()
+
+
+def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"error: {path} not found")
+    database = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        odb.read_db(database, path)
+    else:
+        for lef in setting("lefs").split():
+            odb.read_lef(database, lef)
+        odb.read_def(database.getTech(), path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        sys.exit(f"error: no block read from {path}")
+    return database, chip.getBlock()
+
+
+database, block = load(options.database)
+from_def = not options.database.endswith(".odb")
+errors = []
+expected = {}
+for group in range(group_count):
+    for kind, cell, count in plan:
+        for index in range(count):
+            expected[f"spare_g{group}_{kind}_{index}"] = (group, kind, cell)
+spares = {inst.getName(): inst for inst in block.getInsts() if inst.getName().startswith("spare_")}
+for name in sorted(set(spares) - set(expected)):
+    errors.append(f"{name} is not in the plan")
+for name in sorted(set(expected) - set(spares)):
+    errors.append(f"{name} is missing")
+banned = sorted({cell for _, _, cell in expected.values()} & set(BANNED))
+if banned:
+    errors.append(f"the plan holds cells that the late kit update bans: {' '.join(banned)}")
+
+
+# clock port that a clock pin reaches through the tree's buffers, inverters and gates
+def clock_root(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        clocks = [iterm for iterm in inputs if iterm.getMTerm().getName() == clock_pin]
+        if not clocks and len(inputs) != 1:
+            return None
+        net = (clocks or inputs)[0].getNet()
+    return None
+
+
+def tie_of(iterm):
+    net = iterm.getNet()
+    if net is None or net.getBTerms():
+        return None
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+    return drivers[0].getInst().getName() if len(drivers) == 1 else None
+
+
+die = block.getDieArea()
+for name in sorted(set(expected) & set(spares)):
+    group, kind, cell = expected[name]
+    inst = spares[name]
+    master = inst.getMaster().getName()
+    if master != cell:
+        errors.append(f"{name} is {master}, the plan gives {cell}")
+        continue
+    box = inst.getBBox()
+    inside = die.xMin() <= box.xMin() and box.xMax() <= die.xMax() and die.yMin() <= box.yMin() \
+        and box.yMax() <= die.yMax()
+    if not inst.isPlaced() or not inside:
+        errors.append(f"{name} is not placed inside the die")
+    if inst.getPlacementStatus() != "FIRM":
+        errors.append(f"{name} is {inst.getPlacementStatus()}, not FIRM")
+    if not from_def and inst.isDoNotTouch() != (kind != flop_kind):
+        errors.append(f"{name} has dont_touch {'set' if inst.isDoNotTouch() else 'unset'}")
+
+    # inputs on the group's ties, the flop clock on a clock port
+    group_ties = {f"spare_g{group}_{tie_kind}_{index}" for index in range(tie_count)}
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        if kind == flop_kind and pin == clock_pin:
+            root = clock_root(iterm.getNet())
+            if root not in clock_ports:
+                errors.append(f"{name}/{pin} reaches no clock port")
+            continue
+        if tie_of(iterm) not in group_ties:
+            errors.append(f"{name}/{pin} is not on a tie cell of group {group}")
+
+    # outputs unloaded, tie outputs only on the group's spares
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        net = iterm.getNet()
+        loads = [other for other in net.getITerms() if other.isInputSignal()]
+        if kind == tie_kind:
+            foreign = [other for other in loads if expected.get(other.getInst().getName(), (None,))[0] != group]
+            if foreign or net.getBTerms():
+                errors.append(f"{name} drives {len(foreign) + len(net.getBTerms())} pins outside its group")
+            if len(loads) > tie_fanout:
+                errors.append(f"{name} drives {len(loads)} pins, more than {tie_fanout}")
+        elif loads or net.getBTerms():
+            errors.append(f"{name}/{iterm.getMTerm().getName()} is loaded")
+
+    # outside the chains
+    if kind == flop_kind and any(inst.findITerm(pin) is not None for pin in ("SCD", "SCE")):
+        errors.append(f"{name} is a scan flop")
+
+if options.chains:
+    with open(options.chains) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                errors.append(f"{options.chains}: line not read: {line.strip()}")
+            elif fields[2] in spares:
+                errors.append(f"{fields[2]} is on chain {fields[0]}")
+
+# the same master and place as in the start database
+if options.frozen:
+    _, frozen_block = load(options.frozen)
+    for name in sorted(expected):
+        start = frozen_block.findInst(name)
+        inst = block.findInst(name)
+        if start is None or inst is None:
+            errors.append(f"{name} is missing from {options.frozen if start is None else options.database}")
+            continue
+        if start.getMaster().getName() != inst.getMaster().getName():
+            errors.append(f"{name} changed from {start.getMaster().getName()} to {inst.getMaster().getName()}")
+        if start.getLocation() != inst.getLocation() or start.getOrient() != inst.getOrient():
+            errors.append(f"{name} moved from {start.getLocation()} {start.getOrient()}"
+                          f" to {inst.getLocation()} {inst.getOrient()}")
+
+units = block.getDbUnitsPerMicron()
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares.values()) / units ** 2
+clocks = {}
+for name, inst in spares.items():
+    if expected.get(name, (0, None))[1] == flop_kind:
+        root = clock_root(inst.findITerm(clock_pin).getNet())
+        clocks[root] = clocks.get(root, 0) + 1
+print(f"spare cells {len(spares)} of {len(expected)} planned in {group_count} groups, {area:.1f} um2, flops by clock "
+      + " ".join(f"{root}:{count}" for root, count in sorted(clocks.items(), key=str)))
+if from_def:
+    print("note: a DEF carries no dont_touch, so it is not checked")
+if options.frozen:
+    print(f"compared with {options.frozen}")
+for error in errors[:50]:
+    print(f"error: {error}")
+if len(errors) > 50:
+    print(f"error: {len(errors) - 50} more")
+print("spares FAIL" if errors else "spares pass")
+sys.exit(1 if errors else 0)

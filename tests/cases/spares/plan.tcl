@@ -1,0 +1,2 @@
+source flow/spare_plan.tcl
+set spare_groups 2
