@@ -1009,7 +1009,10 @@ A group whose region holds at least half ``hclk`` registers clocks its flops on 
 on ``clk``. On r38's placement this is one group, beside the AHB-Lite slave on the south edge, whose region holds
 140 of the 163 ``hclk`` registers. Of the 128 spare flops, 126 are on ``clk`` and 2 on ``hclk``. The ungated
 registers of ``clk`` grow from 503 to 629, which adds about 16 leaves with their middles and stand-in buffers, and
-those of ``hclk`` from 82 to 84 within the same 11 leaves.
+those of ``hclk`` from 82 to 84 within the same 11 leaves. Note that the spare flops are loads of the upper levels
+like any other, so the root of ``clk``, its trunk and the balance of its upper levels move with them. The clock
+figures, the macro clock leads and the hold cells must therefore be measured again on the routed database with
+spares.
 
 ``RESET_B`` and ``D`` are tied low, so a spare flop is held in reset from power-up with ``Q`` at 0 and ``Q_N``
 at 1, whatever its clock does. It is never unknown in a four-state simulation. An ECO that uses a spare flop must
