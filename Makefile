@@ -189,7 +189,8 @@ scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # spare cells
-# the check must pass on two small groups and reject a spare moved against its start and an input left untied
+# the check must pass on two small groups and reject a spare moved against its start, an input left untied and a
+# chain that ends on a spare flop
 .PHONY: spares-selftest
 SPARE_CHECK := $(OPENROAD_PYTHON) scripts/check_spares.py
 SPARE_CASES := tests/cases/spares
@@ -207,6 +208,11 @@ spares-selftest:
 	    echo "error: the spare check accepts an input without its tie"; exit 1; fi
 	grep -Fx "error: spare_g0_xor2_0/B is not on a tie cell of group 0" $(SPARE_SELFTEST)/untied.log
 	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/untied.log)" = 1
+	if $(SPARE_CHECK) $(SPARE_CASES)/good.def --chains $(SPARE_CASES)/chain_end.txt --plan $(SPARE_CASES)/plan.tcl \
+	    > $(SPARE_SELFTEST)/chain_end.log; then \
+	    echo "error: the spare check accepts a chain that ends on a spare flop"; exit 1; fi
+	grep -Fx "error: chain 0 ends on the spare flop spare_g0_flop_1" $(SPARE_SELFTEST)/chain_end.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/chain_end.log)" = 1
 
 # hand-off package
 # one OpenROAD session a view, because with two corners loaded the fast model takes the slow corner's delays.

@@ -257,13 +257,7 @@ result(f"no {setting('free_supply_layer')} supply wire over the macros", metal5_
        f"{metal5_over_macros} shapes")
 
 # scan
-# spare flops are plain flops off the chains, and scripts/check_spares.py checks them
-flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())
-         and not inst.getName().startswith("spare_")]
-spare_flops = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_")
-                  and re.match(r"sg13g2_s?df", inst.getMaster().getName()))
-if spare_flops:
-    print(f"note  spare flops: {spare_flops} left out of the scan checks")
+flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
 plain = [inst.getName() for inst in flops if inst.getMaster().findMTerm("SCE") is None]
 result("every flop a scan flop", not plain and flops, f"{len(flops)} flops, {len(plain)} without scan")
 scan_enable = block.findBTerm(setting("scan_enable_port")).getNet()

@@ -30,8 +30,13 @@ table = setting("spare_cells").split()
 plan = [(table[at], table[at + 1], int(table[at + 2])) for at in range(0, len(table), 3)]
 flop_kind = setting("spare_flop_kind")
 tie_kind = setting("spare_tie_kind")
+tie_high_kind = setting("spare_tie_high_kind")
 tie_count = {kind: count for kind, _, count in plan}[tie_kind]
 clock_pin = setting("spare_clock_pin")
+reset_pin = setting("spare_reset_pin")
+scan_enable_pin = setting("spare_scan_enable_pin")
+scan_enable_port = setting("scan_enable_port")
+scan_out = setting("scan_out_port")
 tie_fanout = int(setting("tie_fanout"))
 clock_ports = design.evalTclString("dict keys $scan_chains").split()
 
@@ -88,6 +93,20 @@ def clock_root(net):
     return None
 
 
+# scan_en reaches a spare flop through the buffers of its tree
+def from_scan_enable(net):
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == scan_enable_port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 def tie_of(iterm):
     net = iterm.getNet()
     if net is None or net.getBTerms():
@@ -114,7 +133,7 @@ for name in sorted(set(expected) & set(spares)):
     if not from_def and inst.isDoNotTouch() != (kind != flop_kind):
         errors.append(f"{name} has dont_touch {'set' if inst.isDoNotTouch() else 'unset'}")
 
-    # inputs on the group's ties, the flop clock on a clock port
+    # inputs on the group's ties, the flop clock on a clock port and its scan pins on scan nets
     group_ties = {f"spare_g{group}_{tie_kind}_{index}" for index in range(tie_count)}
     for iterm in inst.getITerms():
         if not iterm.isInputSignal():
@@ -124,30 +143,48 @@ for name in sorted(set(expected) & set(spares)):
             root = clock_root(iterm.getNet())
             if root not in clock_ports:
                 errors.append(f"{name}/{pin} reaches no clock port")
-            continue
-        if tie_of(iterm) not in group_ties:
+        elif kind == flop_kind and pin == reset_pin:
+            if tie_of(iterm) != f"spare_g{group}_{tie_high_kind}_0":
+                errors.append(f"{name}/{pin} is not on the tie_high cell of group {group}")
+        elif kind == flop_kind and pin == scan_enable_pin:
+            if not from_scan_enable(iterm.getNet()):
+                errors.append(f"{name}/{pin} is not on {scan_enable_port}")
+        elif kind == flop_kind and pin == "SCD":
+            source = tie_of(iterm)
+            if source is not None and block.findInst(source).getMaster().getName().startswith("sg13g2_tie"):
+                errors.append(f"{name}/{pin} is tied")
+        elif tie_of(iterm) not in group_ties:
             errors.append(f"{name}/{pin} is not on a tie cell of group {group}")
 
-    # outputs unloaded, tie outputs only on the group's spares
+    # outputs unloaded but a flop's scan path, tie outputs only on the group's spares
     for iterm in inst.getITerms():
         if not iterm.isOutputSignal() or iterm.getNet() is None:
             continue
         net = iterm.getNet()
         loads = [other for other in net.getITerms() if other.isInputSignal()]
-        if kind == tie_kind:
+        if kind in (tie_kind, tie_high_kind):
             foreign = [other for other in loads if expected.get(other.getInst().getName(), (None,))[0] != group]
             if foreign or net.getBTerms():
                 errors.append(f"{name} drives {len(foreign) + len(net.getBTerms())} pins outside its group")
             if len(loads) > tie_fanout:
                 errors.append(f"{name} drives {len(loads)} pins, more than {tie_fanout}")
+        elif kind == flop_kind:
+            functional = [other for other in loads if other.getMTerm().getName() != "SCD"
+                          and not other.getInst().getName().startswith(f"{scan_out}_buffer_")
+                          and not other.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))]
+            if functional or net.getBTerms():
+                errors.append(f"{name}/{iterm.getMTerm().getName()} drives {len(functional) + len(net.getBTerms())}"
+                              " pins off the scan path")
         elif loads or net.getBTerms():
             errors.append(f"{name}/{iterm.getMTerm().getName()} is loaded")
 
-    # outside the chains
-    if kind == flop_kind and any(inst.findITerm(pin) is not None for pin in ("SCD", "SCE")):
-        errors.append(f"{name} is a scan flop")
-
+# on a chain, never at its end
+# A spare flop's reset is held off, so its Q is unknown until its first clock edge, and the end of a chain is seen
+# at scan_out in functional mode.
 if options.chains:
+    if not os.path.isfile(options.chains):
+        sys.exit(f"error: {options.chains} not found")
+    chains = {}
     with open(options.chains) as listing:
         for line in listing:
             if line.startswith("#") or not line.strip():
@@ -155,8 +192,15 @@ if options.chains:
             fields = line.split()
             if len(fields) != 3:
                 errors.append(f"{options.chains}: line not read: {line.strip()}")
-            elif fields[2] in spares:
-                errors.append(f"{fields[2]} is on chain {fields[0]}")
+                continue
+            chains.setdefault(fields[0], []).append(fields[2])
+    on_chains = {name: chain for chain, names in chains.items() for name in names}
+    for name, (group, kind, cell) in sorted(expected.items()):
+        if kind == flop_kind and name not in on_chains:
+            errors.append(f"{name} is on no chain")
+    for chain, names in sorted(chains.items()):
+        if names and names[-1] in expected:
+            errors.append(f"chain {chain} ends on the spare flop {names[-1]}")
 
 # the same master and place as in the start database
 if options.frozen:

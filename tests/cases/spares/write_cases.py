@@ -28,7 +28,7 @@ def write(path, change=None):
     block.setDieArea(odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
                               max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
     nets = {}
-    for port in ("clk", "hclk"):
+    for port in ("clk", "hclk", "scan_en"):
         nets[port] = odb.dbNet_create(block, port)
         nets[port].setSigType("CLOCK")
         bterm = odb.dbBTerm_create(nets[port], port)
@@ -43,6 +43,8 @@ def write(path, change=None):
             if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
                 continue
             name = "clk" if net.getSigType() == "CLOCK" and "hclk" not in net.getName() else net.getName()
+            if iterm.getMTerm().getName() == "SCE":
+                name = "scan_en"
             if name not in nets:
                 nets[name] = odb.dbNet_create(block, name)
             copy.findITerm(iterm.getMTerm().getName()).connect(nets[name])
