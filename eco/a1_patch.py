@@ -9,8 +9,10 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from netsim import (MASK, SPARE, WIDTH, CheckError, Library, Simulation, compare, describe, macro_directions,
                     read_odb, read_verilog, verilog_expression)
+from spare_reach import Reach  # noqa: E402
 
 MAX_CONE_PINS = 4000
 MAX_NET_CHOICES = 12
@@ -21,6 +23,8 @@ TIE_FANOUT = 8
 # a new load farther than LONG_LOAD from its driver is reached through spare buffers, one every LONG_SPAN (um)
 LONG_LOAD = 300
 LONG_SPAN = 600
+# grid step (um) of the path search that ranks spares, as in the spare stage
+REACH_STEP = 5.0
 
 
 def plain(name):
@@ -57,6 +61,7 @@ class Patch:
         self.net_count = 0
         self.loads = {}
         self.remap_count = 0
+        self.reach = Reach(block, REACH_STEP)
         self.refresh()
 
     # database view
@@ -99,17 +104,36 @@ class Patch:
         return driver is not None and self.sim.kind(driver[0]) == "tie"
 
     def spare_free(self, name):
+        # a spare flop stays on its chain, so its scan pins and the next flop's scan input do not make it used
         master, pins = self.netlist.cells[name]
         cell = self.library.cells[master]
         for pin in cell.inputs:
-            if cell.kind == "flop" and pin == self.sim.clock_pin(name):
+            if cell.kind == "flop" and (pin == self.sim.clock_pin(name) or pin in TEST_PINS):
                 continue
             if pin in pins and not self.tie_net(self.netlist.net(pins[pin])):
                 return False
         for pin in cell.outputs:
-            if pin in pins and self.sim.readers.get(self.netlist.net(pins[pin])):
+            if pin in pins and not self.scan_only(self.netlist.net(pins[pin])):
                 return False
         return True
+
+    def scan_only(self, net, depth=0):
+        # hold repair may put buffers on a scan path, so they are followed to the scan pins they feed
+        for reader, pin in self.sim.readers.get(net, ()):
+            if pin in TEST_PINS:
+                continue
+            master, pins = self.netlist.cells[reader]
+            cell = self.library.cells.get(master)
+            if cell is None or cell.kind != "logic" or len(cell.inputs) != 1 or depth > 8:
+                return False
+            if not all(self.scan_only(self.netlist.net(pins[out]), depth + 1) for out in cell.outputs if out in pins):
+                return False
+        return True
+
+    def path_lengths(self, point, names):
+        # path around the macros on Metal1 to Metal3, the measure by which the spare stage placed the groups
+        search = self.reach.search([point])
+        return {name: self.reach.lookup(search, self.location(name))[0] for name in names}
 
     def location(self, name):
         x, y = self.insts[name].getLocation()
@@ -184,7 +208,8 @@ class Patch:
         choices = self.free.get(master)
         if not choices:
             raise CheckError("no free spare %s is left" % master)
-        name = min(choices, key=lambda spare: (manhattan(self.location(spare), point), spare))
+        lengths = self.path_lengths(point, choices)
+        name = min(choices, key=lambda spare: (lengths[spare] is None, lengths[spare] or 0, spare))
         choices.remove(name)
         self.spares_used.append(name)
         return name
@@ -641,10 +666,11 @@ class Patch:
                     continue
                 if (cell.clear is None) != (spare_cell.clear is None):
                     continue
+                lengths = self.path_lengths(point, names)
                 for name in names:
                     spare_root, spare_enable, _ = self.sim.clock_path(name, self.sim.clock_pin(name))
-                    if spare_root == root and spare_enable == MASK:
-                        choices.append((manhattan(self.location(name), point), name, spare_master))
+                    if spare_root == root and spare_enable == MASK and lengths[name] is not None:
+                        choices.append((lengths[name], name, spare_master))
             if not choices:
                 raise CheckError("no free spare flop on %s for %s" % (root, register))
             _, name, spare_master = min(choices)

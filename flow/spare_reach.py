@@ -4,9 +4,9 @@ import numpy
 
 
 class Reach:
-    """Path lengths on Metal1 to Metal3 over a grid of the core rows, with each macro and its halo blocked."""
+    """Path lengths on Metal1 to Metal3 over a grid of the rows, with every macro and its halo blocked."""
 
-    def __init__(self, block, step, halo):
+    def __init__(self, block, step):
         self.units = block.getDbUnitsPerMicron()
         self.step = int(step * self.units)
         core = block.getCoreArea()
@@ -22,12 +22,13 @@ class Reach:
             self.free[self._span(box.xMin(), box.xMax(), self.x0), self._span(box.yMin(), box.yMax(), self.y0)] = True
 
         # macros block Metal1 to Metal4
-        margin = int(halo * self.units)
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
-                self.free[self._span(box.xMin() - margin, box.xMax() + margin, self.x0),
-                          self._span(box.yMin() - margin, box.yMax() + margin, self.y0)] = False
+                halo = inst.getHalo()
+                west, south, east, north = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo else (0, 0, 0, 0)
+                self.free[self._span(box.xMin() - west, box.xMax() + east, self.x0),
+                          self._span(box.yMin() - south, box.yMax() + north, self.y0)] = False
 
     def _span(self, low, high, origin):
         return slice(max(0, (low - origin + self.step // 2) // self.step),

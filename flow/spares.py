@@ -149,7 +149,7 @@ if None in register_roots:
 # groups on hclk
 # the groups nearest, by path, to the hclk register at the centre of the AHB-Lite slave take hclk until
 # spare_hclk_flops flops are on it
-reach = Reach(block, float(setting("spare_reach_step")), float(setting("macro_halo")))
+reach = Reach(block, float(setting("spare_reach_step")))
 flops_per_group = sum(count for kind, _, count in plan if kind == flop_kind)
 hclk_points = register_points[[at for at, root in enumerate(register_roots) if root == "hclk"]]
 clocks = ["clk"] * group_count
