@@ -953,62 +953,96 @@ the metal layers alone (revision A1). The spares come from the flow and not from
 testbench of release 1.1 are unchanged. The stage ``5_spares.odb`` places them after global placement with
 ``flow/spares.py``, from the plan in ``flow/spare_plan.tcl``, which ``scripts/check_spares.py`` also reads.
 
+The requirements ask that every cell serve the function. The spares are the one exception. They are kept so that
+a fix can be made on Metal1 to Metal3 alone, and until an ECO takes one into use a spare drives no functional
+net.
+
 Group
 -----
 
 Spares are meant for fixes that are not yet known, so every group holds the same small set of cells:
 
-==================  ===================  =====  ==============
-Kind                Cell                 Count  Area (um2)
-==================  ===================  =====  ==============
-inverter            ``sg13g2_inv_2``     2      14.52
-NAND2               ``sg13g2_nand2_1``   2      14.52
-NOR2                ``sg13g2_nor2_1``    2      14.52
-AND-OR-invert       ``sg13g2_a21oi_1``   1      9.07
-OR-AND-invert       ``sg13g2_o21ai_1``   1      9.07
-multiplexer         ``sg13g2_mux2_1``    1      18.14
-XOR                 ``sg13g2_xor2_1``    1      14.52
-buffer              ``sg13g2_buf_2``     1      9.07
-buffer              ``sg13g2_buf_4``     1      14.52
-flop with reset     ``sg13g2_dfrbp_1``   2      105.24
-tie low             ``sg13g2_tielo``     4      29.03
-tie high            ``sg13g2_tiehi``     1      7.26
-group                                    19     259.46
-==================  ===================  =====  ==============
+==================  =====================  =====  ==========
+Kind                Cell                   Count  Area (um2)
+==================  =====================  =====  ==========
+inverter            ``sg13g2_inv_2``       4      29.03
+NAND2               ``sg13g2_nand2_1``     2      14.52
+NOR2                ``sg13g2_nor2_1``      2      14.52
+AND2                ``sg13g2_and2_1``      1      9.07
+OR2                 ``sg13g2_or2_1``       1      9.07
+AND-OR-invert       ``sg13g2_a21oi_1``     1      9.07
+OR-AND-invert       ``sg13g2_o21ai_1``     1      9.07
+multiplexer         ``sg13g2_mux2_1``      2      36.29
+XOR                 ``sg13g2_xor2_1``      1      14.52
+buffer              ``sg13g2_buf_2``       1      9.07
+buffer              ``sg13g2_buf_4``       1      14.52
+scan flop, reset    ``sg13g2_sdfrbpq_2``   2      130.64
+antenna diode       ``sg13g2_antennanp``   1      5.44
+tie low             ``sg13g2_tielo``       5      36.29
+tie high            ``sg13g2_tiehi``       1      7.26
+group                                      26     348.37
+==================  =====================  =====  ==========
 
 Every cell is legal under the late kit update. The buffers start at drive 2 because the update bans
-``sg13g2_buf_1``, and the flop is the plain ``sg13g2_dfrbp_1`` with both outputs, because the update bans the
-drive-1 scan flops and a spare flop stays out of the chains in any case. The ECO of the kit update swaps only
-banned masters, so it never touches a spare.
+``sg13g2_buf_1``, and the flop is the drive-2 scan flop because the update bans the drive-1 scan flops. The ECO of
+the kit update swaps only banned masters, so it never touches a spare.
+
+Four inverters, the AND2 and the OR2 cover a positive AND or OR and the inversions that A1 needs within one group.
+Two multiplexers let a register with an enable be built from one group. The groups carry no spare clock gate.
+Each one would bring a gate and a leaf into the clock tree, about two buffers a group, and 120 more clock buffers
+would not fit in the 74 of room under the limit of 1,571.
 
 Count and position
 ------------------
 
 The logic of run r38 takes 1,075,823 um\ :sup:`2` without the macros. One to two percent of it is 10,758 to
-21,516 um\ :sup:`2`, or 41 to 83 groups. The plan uses 64 groups (1,216 cells, 16,605 um\ :sup:`2`, 1.54%),
-because a power of two divides the placement evenly by bisection.
+21,516 um\ :sup:`2`, or 31 to 61 groups of 348.37 um\ :sup:`2`. The plan uses 60 groups (1,560 cells,
+20,902 um\ :sup:`2`, 1.94%), which keeps about 600 um\ :sup:`2` below the upper bound.
 
-The placed cells are split by recursive bisection along the longer side of their box into 64 regions of equal
-cell area, about 15,840 um\ :sup:`2` each on the placement of run r38. The groups therefore follow the logic
+The placed cells are split by recursive bisection along the longer side of their box into 60 regions of equal
+cell area, about 16,900 um\ :sup:`2` each on the placement of run r38. The groups therefore follow the logic
 density and the data flow over both arms of the L. A group stands at the cell of its region nearest to the
 region's area centroid, which keeps it off the macros, and its cells are legalized there with every other cell
-locked. On r38's placement 43 groups fall in the corner quadrant, 13 in the west arm and 8 in the south arm, and
-the cells of a group lie within 50 um of its position.
+locked.
 
-The distance from every register to the nearest group position, measured along the axes on r38's placement, is
-94 um on average. 90% of the registers lie within 150 um of a group and 95% within 178 um. The farthest is 342 um
-away, a write data flop of bank 2 in the channel of scale 1.
+A macro blocks Metal1 to Metal4, so a group on the far side of one is a long way round on the layers that A1 may
+change. A register in the channel of scale 4 at (250, 1600) um, for example, is 490 um from the channel of scale
+3 along the axes and 1,260 um by path. Every channel between the banks of a pair and both bands must therefore hold
+a group. Where bisection leaves one empty, the group of the region that holds most of that area's logic moves to
+the area's cell nearest its position, unless it is the only group of another area. On r38's placement this moves
+group 0 into the channel of scale 4.
+
+=======================  ===============
+Area                     Groups
+=======================  ===============
+channel of scale 4       0
+channel of scale 3       28
+channel of scale 2       52, 53
+channel of scale 1       56
+channel of scale 0       58, 59
+band of the west arm     23, 26, 27
+band of the south arm    54, 55, 57
+=======================  ===============
+
+On r38's placement 42 groups fall in the corner quadrant, 10 in the west arm and 8 in the south arm, and the cells
+of a group lie within 59 um of its position.
+
+Reach is the length of the path from a register to the nearest group position on a 5 um grid of the rows, with
+every macro and its halo blocked (``flow/spare_reach.py``). The A1 patch ranks spares by the same function. On
+r38's placement the mean reach is 101 um, 90% of the registers lie within 165 um of a group and 95% within 210 um.
+The farthest is 365 um away, a write data flop of bank 2 in the channel of scale 1.
 
 Connections
 -----------
 
-Every input of a group's cells except the flop clocks is tied low to one of the group's own ``sg13g2_tielo``
-cells. A group has 27 such pins, so four tie cells keep within the library's fanout limit of 8 (seven pins on
-three of them and six on the fourth). Every output is left open, so no spare loads a functional net. The
-``sg13g2_tiehi`` cell has no load and is itself a spare. An ECO takes a spare by moving its inputs from the tie
-net to functional nets and connecting its output.
+Every input of a gate, the data input of each flop and the pin of the antenna diode are tied low to one of the
+group's own ``sg13g2_tielo`` cells. A group has 35 such pins, so five tie cells keep within the library's fanout
+limit of 8 (seven pins on each). The ``RESET_B`` pins of the two flops are tied high to the group's
+``sg13g2_tiehi`` cell. Every gate output is left open, so no spare loads a functional net. An ECO takes a spare by
+moving its inputs from the tie net to functional nets and connecting its output. A net that fails the antenna
+check after A1's routing takes the group's diode.
 
-Every spare gate and tie cell is marked dont_touch, so repair_design, repair_timing (setup and hold) and
+Every spare gate, tie cell and diode is marked dont_touch, so repair_design, repair_timing (setup and hold) and
 remove_buffers neither resize nor remove it. Every spare, flops included, is placed FIRM. Later legalization in
 stitching, clock tree, routing repair and the kit update's ECO treats a FIRM cell as fixed, and OpenDB refuses
 to move one.
@@ -1018,33 +1052,44 @@ Clocking and reset
 
 The spare flops are clocked in the base layers. A metal-only ECO could hang an unclocked flop only on an existing
 leaf, most of which already drive the fanout limit of 8, and the new load would move that leaf's arrival. Each
-spare flop hangs on the clock net of its domain's port as an ordinary ungated
-register, and the tree builder gives it leaves and middles like the other ungated registers and balances it with
-them. The flops are not marked dont_touch, because the tree builder inserts its buffers on the sink nets and
-stops with ODB-0370 at a dont_touch sink. Their data and reset inputs are constant, so no timing repair takes
-them up.
+spare flop hangs on the clock net of its domain's port as an ordinary ungated register, and the tree builder gives
+it leaves and middles like the other ungated registers and balances it with them. The flops are not marked
+dont_touch, because the tree builder inserts its buffers on the sink nets and stops with ODB-0370 at a dont_touch
+sink, and stitching connects their scan inputs. ``scripts/check_spares.py`` holds their master instead.
 
-A group whose region holds at least half ``hclk`` registers clocks its flops on ``hclk``, and every other group
-on ``clk``. On r38's placement this is one group, beside the AHB-Lite slave on the south edge, whose region holds
-140 of the 163 ``hclk`` registers. Of the 128 spare flops, 126 are on ``clk`` and 2 on ``hclk``. The ungated
-registers of ``clk`` grow from 503 to 629, which adds about 16 leaves with their middles and stand-in buffers, and
-those of ``hclk`` from 82 to 84 within the same 11 leaves. Note that the spare flops are loads of the upper levels
-like any other, so the root of ``clk``, its trunk and the balance of its upper levels move with them. The clock
-figures, the macro clock leads and the hold cells must therefore be measured again on the routed database with
-spares.
+A1 takes two ``hclk`` flops in the AHB region, so a single group there would leave none for a second fix. Eight
+spare flops are therefore on ``hclk``. The groups are ranked by path from the ``hclk`` register nearest the centroid of all ``hclk`` registers,
+and the first four clock their flops on ``hclk``. Every other group is on ``clk``. On r38's placement these are
+groups 7, 8, 9 and 10, at (752, 93), (930, 96), (800, 289) and (947, 278) um beside the AHB-Lite slave on the
+south edge. Group 7 is the nearest group of 147 of the 163 ``hclk`` registers, group 8 of 12 and group 9 of 4. Of
+the 120 spare flops, 112 are on ``clk`` and 8 on ``hclk``. The ungated registers of ``clk`` grow from 503 to 615
+and those of ``hclk`` from 82 to 90. Note that the spare flops are loads of the upper levels like any other, so the
+root of ``clk``, its trunk and the balance of its upper levels move with them. The clock figures, the macro clock
+leads and the hold cells must therefore be measured again on the routed database with spares.
 
-``RESET_B`` and ``D`` are tied low, so a spare flop is held in reset from power-up with ``Q`` at 0 and ``Q_N``
-at 1, whatever its clock does. It is never unknown in a four-state simulation. An ECO that uses a spare flop must
-connect ``RESET_B`` to the reset of the flop's domain.
+``D`` is tied low and ``RESET_B`` high, so a spare flop shifts on its chain. Its ``Q`` is unknown after power-up
+until its first clock edge and 0 after it. An ECO that uses a spare flop must move ``RESET_B`` from the tie onto
+the reset of the flop's domain, and the A1 patch does so.
 
 Scan
 ----
 
-The spare flops have no scan input, so stitching leaves them out and every functional flop is still a scan flop.
-The spares move no other cell, so the chains are those of run r38, with 8,503 flops in eight chains, 197.5 mm of
-scan wire and 684 steps between gate trees. The floorplan check and the chain check count the functional flops
-only. A flop that an ECO takes into use is not scanned. The tester can neither load nor observe it, and the logic
-around it is tested only through the scan flops that it meets.
+Every spare flop has ``SCE`` on the nearest leaf of the ``scan_en`` buffer tree, and stitching puts it on a chain
+of its own clock like any other flop. A flop that an ECO takes into use therefore stays on its chain, and the block
+remains full scan. A spare flop has no functional reset, so it never stays known after reset, and stitching never
+ends a chain on one (see "Test").
+
+==================================  ===================  ===================
+Figure                              Run r38              With spares
+==================================  ===================  ===================
+scan flops                          8,503                8,623
+flops in chains 0 to 6 (``clk``)    1,191 or 1,192       1,207 or 1,208
+flops in chain 7 (``hclk``)         163                  171
+scan wire between flops             197.5 mm             205.2 mm
+steps between clock gate trees      684                  723
+==================================  ===================  ===================
+
+The figures with spares are those of the stitching step on r38's placement.
 
 Cost
 ----
@@ -1052,28 +1097,40 @@ Cost
 =========================================  ===============================  =========================
 Figure                                     Run r38                          Spares
 =========================================  ===============================  =========================
-cell area                                  1,075,823 um\ :sup:`2`           +16,605 um\ :sup:`2`
-utilization over the L after placement     55.42%                           55.78% (limit 60%)
-standard-cell leakage, slow corner         65.0 uW                          +0.86 uW
-tie nets                                   none                             256 nets, 1,728 pins
-tie wire, half perimeter                   4,855 mm of routed signal wire   9.5 mm
-clock sinks                                8,503 registers                  +126 on ``clk``, +2 on
+cell area                                  1,075,823 um\ :sup:`2`           +20,902 um\ :sup:`2`
+utilization over the L after placement     55.42%                           55.88% (limit 60%)
+leakage, slow corner                       92.2 uW                          +0.95 uW
+tie nets                                   1,646 nets, 12,078 pins          +360 nets, +2,220 pins
+tie wire, half perimeter                   4,855 mm of routed signal wire   14.3 mm
+clock sinks                                8,503 registers                  +112 on ``clk``, +8 on
                                                                             ``hclk``
+clock buffers                              1,497                            +20
+clock tree power                           10.01 mW                         -0.22 mW
+spare flop power                           none                             0.66 mW
+latest ``clk`` register, slow corner       3.038 ns                         +0.109 ns
+hold buffers                               312                              +12
 =========================================  ===============================  =========================
 
-The leakage figures are the slow-corner Liberty's average over input states, and a spare sits in one state, so
-they are estimates. The tie wire is measured on the half perimeters of the tie nets at the spare stage.
+The tie nets of run r38 are counted on its final database. They hold the reset pins of the 7,929 flops without
+reset, the SRAMs' test pins and other constant inputs (see "Test"). Leakage, clock buffers, power, the latest
+arrival and hold buffers are taken after the clock tree stage (``7_cts.odb``) of run r38 and of the same stages
+run with spares on r38's placement, at the slow corner with placement parasitics. The power figures are vectorless
+and the leakage figures the Liberty's average over input states, so both are estimates. The tree built with spares
+has 20 more buffers but 0.22 mW less power than r38's, so the clock cost of the spares is better read from the
+spare flops' own 0.66 mW, of which their clock pins take 0.63 mW. The tie wire is measured on the half perimeters of the tie nets at the spare stage.
 
 Checks
 ------
 
 ``scripts/check_spares.py`` reads a database and the plan, and fails unless every planned spare is present and no
 other, of its cell, placed FIRM inside the die, marked dont_touch if and only if it is not a flop, with every
-input on a tie of its own group, every output but a tie's unloaded, each tie within the fanout limit and within
-its group, each flop clock reaching a clock port, and no spare on a chain. Given a start database it also fails
-when a spare has changed its master, place or orientation since then. ``make signoff`` runs it on the frozen
-database against ``5_spares.odb`` and on the ECO database against the frozen one, and ``make spares-selftest``
-shows it failing on a spare moved and on an input left untied.
+input on a tie of its own group, every gate output unloaded, each tie within the fanout limit and within its
+group, each flop clock reaching a clock port, each flop ``RESET_B`` on its group's tie high, ``SCE`` on
+``scan_en`` and ``Q`` on the scan path alone. Given the chain list it also fails unless every spare flop is on a
+chain and no chain ends on one, and given a start database it fails when a spare has changed its master, place or
+orientation since then. ``make signoff`` runs it on the frozen database against ``5_spares.odb`` and on the ECO
+database against the frozen one, and ``make spares-selftest`` shows it failing on a spare moved, on an input left
+untied and on a chain that ends on a spare flop.
 
 
 Late kit update
@@ -1150,14 +1207,15 @@ KEYPOINTS increment              the counter's increment input moves from the FI
                                  onto ``u_outfifo.kp_release_q``
 ID bits 1 and 0                  bit 1 of the read-data register gets the ID select ORed       about 2 gates
                                  in and bit 0 loses it
-STATUS[4]                        two flops on ``hclk`` from a group in the AHB region, their  2 flops, about 3
-                                 reset pins onto the AHB reset, and the select of STATUS,       gates
-                                 the second flop and the core-reset bit combined into bit 4
+STATUS[4]                        two flops on ``hclk`` from a group in the AHB region,        2 flops, about 3
+                                 their reset pins onto the AHB reset, and the select of       gates
+                                 STATUS, the second flop and the core-reset bit combined
+                                 into bit 4
 ===============================  ==========================================================  ==================
 
 The synchronizer's input comes from ``u_outfifo.kp_valid_q``. In run r38 the output FIFO's flops stand in the
-hub at about (1031, 1168) um, 475 um west of the re-entrant corner, and the ``hclk`` spare flops stand with the
-AHB synchronizers near (700, 155) um, about 1.34 mm of Manhattan distance away. The crossing has no timing
+hub at about (1031, 1168) um, 475 um west of the re-entrant corner, and the nearest ``hclk`` spare flops stand in
+group 7 with the AHB synchronizers near (752, 93) um, about 1.35 mm of Manhattan distance away. The crossing has no timing
 requirement beyond the existing clock groups, and the two stages stand in one group, within 50 um, with a whole
 ``hclk`` cycle (16.7 ns) to settle. A wire of that length adds about 290 fF at the slow corner (0.17 to 0.18
 fF/um on Metal2 and Metal3, the update's 10% and the flow's 12% derate), which is within the 0.6 pF limit of
