@@ -179,9 +179,6 @@ foreach clock {clk hclk} {
                 set kind macro
             } elseif {[string match sg13g2_sdf* $master] && $pin_name eq "CLK"} {
                 set kind flop
-            } elseif {[string match spare_* [$inst getName]] && $pin_name eq "CLK"} {
-                # spare flops have no timed paths, so the summary keeps them out of the flop figures
-                set kind spare
             } else {
                 error "clock net [$net getName] reaches $master [$inst getName]/$pin_name"
             }
