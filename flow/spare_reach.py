@@ -26,7 +26,9 @@ class Reach:
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
                 halo = inst.getHalo()
-                west, south, east, north = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo else (0, 0, 0, 0)
+                west, south, east, north = (0, 0, 0, 0)
+                if halo is not None:
+                    west, south, east, north = halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()
                 self.free[self._span(box.xMin() - west, box.xMax() + east, self.x0),
                           self._span(box.yMin() - south, box.yMax() + north, self.y0)] = False
 
@@ -52,7 +54,8 @@ class Reach:
                 queue.append((column, line))
         while queue:
             column, line = queue.popleft()
-            for next_column, next_line in ((column + 1, line), (column - 1, line), (column, line + 1), (column, line - 1)):
+            for next_column, next_line in ((column + 1, line), (column - 1, line),
+                                           (column, line + 1), (column, line - 1)):
                 if 0 <= next_column < self.columns and 0 <= next_line < self.lines \
                         and self.free[next_column, next_line] and steps[next_column, next_line] < 0:
                     steps[next_column, next_line] = steps[column, line] + 1

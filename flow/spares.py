@@ -89,7 +89,8 @@ corner_y = (core.yMin() + core.yMax()) / 2
 areas_to_hold = []
 for west, east in zip(macros, macros[1:]):
     if west.yMin() == east.yMin() and east.xMin() - west.xMax() >= float(setting("channel_width_min")) * units:
-        areas_to_hold.append((f"channel at x {west.xMax() / units:.0f} um", west.xMax(), west.yMin(), east.xMin(), west.yMax()))
+        areas_to_hold.append((f"channel at x {west.xMax() / units:.0f} um",
+                              west.xMax(), west.yMin(), east.xMin(), west.yMax()))
 south = [box for box in macros if box.yMax() < corner_y]
 north = [box for box in macros if box.yMin() > corner_y]
 if south:
