@@ -69,7 +69,7 @@ route: $(BUILD_DIR)/8_route.odb
 final: $(BUILD_DIR)/final.gds
 gds: final
 
-$(BUILD_DIR)/5_spares.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/spare_plan.tcl flow/spares.py
+$(BUILD_DIR)/5_spares.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/spare_plan.tcl flow/spares.py flow/spare_reach.py
 $(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_spares.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
     scripts/check_chains.py \
     constraints/flow.sdc constraints/func.sdc
@@ -704,7 +704,7 @@ A1_COMPARE := python3 eco/netsim.py --liberty $(A1_LIBERTY) --registers $(A1_CAS
 
 a1-patch: a1-patch-selftest $(A1_DIR)/patched.odb
 
-$(A1_DIR)/patch.inputs: $(A1_DIR)/synth.v $(ECO_DIR)/final.odb eco/a1_patch.py eco/netsim.py FORCE
+$(A1_DIR)/patch.inputs: $(A1_DIR)/synth.v $(ECO_DIR)/final.odb eco/a1_patch.py eco/netsim.py flow/spare_reach.py FORCE
 	@mkdir -p $(A1_DIR)
 	@{ sha256sum $(filter-out FORCE,$^); openroad -version; } > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
