@@ -60,15 +60,17 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.inputs
 	$(OPENROAD) flow/place.tcl | tee $(BUILD_DIR)/place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.png
 
-.PHONY: stitch cts route final gds
+.PHONY: spares stitch cts route final gds
 
+spares: $(BUILD_DIR)/5_spares.odb
 stitch: $(BUILD_DIR)/6_stitch.odb
 cts: $(BUILD_DIR)/7_cts.odb
 route: $(BUILD_DIR)/8_route.odb
 final: $(BUILD_DIR)/final.gds
 gds: final
 
-$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
+$(BUILD_DIR)/5_spares.inputs: $(BUILD_DIR)/5_place.odb flow/config.tcl flow/spare_plan.tcl flow/spares.py flow/spare_reach.py
+$(BUILD_DIR)/6_stitch.inputs: $(BUILD_DIR)/5_spares.odb flow/config.tcl flow/corners.tcl flow/stitch.py \
     scripts/check_chains.py \
     constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/7_cts.inputs: $(BUILD_DIR)/6_stitch.odb flow/config.tcl flow/corners.tcl flow/cts.tcl \
@@ -77,6 +79,9 @@ $(BUILD_DIR)/8_route.inputs: $(BUILD_DIR)/7_cts.odb flow/config.tcl flow/corners
     flow/macro_pins.tcl flow/macro_lead.tcl \
     scripts/report_clocks.tcl scripts/report_slack.tcl constraints/flow.sdc constraints/func.sdc
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/8_route.odb flow/config.tcl flow/final.tcl flow/stream.py flow/picture.py
+
+$(BUILD_DIR)/5_spares.odb: $(BUILD_DIR)/5_spares.inputs
+	$(OPENROAD_PYTHON) flow/spares.py | tee $(BUILD_DIR)/spares.log
 
 $(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/6_stitch.inputs
 	$(OPENROAD_PYTHON) flow/stitch.py | tee $(BUILD_DIR)/stitch.log
@@ -110,6 +115,8 @@ signoff: $(BUILD_DIR)/final.gds
 	python3 scripts/xcheck.py $(BUILD_DIR)/final.v || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt || status=1; \
+	$(MAKE) spares-selftest || status=1; \
+	$(SPARE_CHECK) $(BUILD_DIR)/final.odb --frozen $(BUILD_DIR)/5_spares.odb --chains $(BUILD_DIR)/chains.txt || status=1; \
 	$(OPENROAD_PYTHON) scripts/feed_points.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/feeds.toml && \
 	    cmp $(BUILD_DIR)/feeds.toml signoff/$(DESIGN).feeds.toml || status=1; \
 	for corner in slow typ fast; do \
@@ -186,6 +193,32 @@ overview: $(BUILD_DIR)/final.gds
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# spare cells
+# the check must pass on two small groups and reject a spare moved against its start, an input left untied and a
+# chain that ends on a spare flop
+.PHONY: spares-selftest
+SPARE_CHECK := $(OPENROAD_PYTHON) scripts/check_spares.py
+SPARE_CASES := tests/cases/spares
+SPARE_SELFTEST := $(BUILD_DIR)/spares_selftest
+
+spares-selftest:
+	mkdir -p $(SPARE_SELFTEST)
+	$(SPARE_CHECK) $(SPARE_CASES)/good.def --plan $(SPARE_CASES)/plan.tcl > $(SPARE_SELFTEST)/good.log
+	if $(SPARE_CHECK) $(SPARE_CASES)/moved.def --frozen $(SPARE_CASES)/good.def --plan $(SPARE_CASES)/plan.tcl \
+	    > $(SPARE_SELFTEST)/moved.log; then \
+	    echo "error: the spare check accepts a spare moved since the start database"; exit 1; fi
+	grep -F "error: spare_g1_nand2_0 moved from" $(SPARE_SELFTEST)/moved.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/moved.log)" = 1
+	if $(SPARE_CHECK) $(SPARE_CASES)/untied.def --plan $(SPARE_CASES)/plan.tcl > $(SPARE_SELFTEST)/untied.log; then \
+	    echo "error: the spare check accepts an input without its tie"; exit 1; fi
+	grep -Fx "error: spare_g0_xor2_0/B is not on a tie cell of group 0" $(SPARE_SELFTEST)/untied.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/untied.log)" = 1
+	if $(SPARE_CHECK) $(SPARE_CASES)/good.def --chains $(SPARE_CASES)/chain_end.txt --plan $(SPARE_CASES)/plan.tcl \
+	    > $(SPARE_SELFTEST)/chain_end.log; then \
+	    echo "error: the spare check accepts a chain that ends on a spare flop"; exit 1; fi
+	grep -Fx "error: chain 0 ends on the spare flop spare_g0_flop_1" $(SPARE_SELFTEST)/chain_end.log
+	test "$$(grep -c '^error:' $(SPARE_SELFTEST)/chain_end.log)" = 1
 
 # hand-off package
 # one OpenROAD session a view, because with two corners loaded the fast model takes the slow corner's delays.
@@ -377,6 +410,7 @@ signoff-eco: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(ECO_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
+	$(SPARE_CHECK) $(ECO_DIR)/final.odb --frozen $(BUILD_DIR)/final.odb --chains $(BUILD_DIR)/chains.txt || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
 
@@ -676,7 +710,7 @@ A1_COMPARE := python3 eco/netsim.py --liberty $(A1_LIBERTY) --registers $(A1_CAS
 
 a1-patch: a1-patch-selftest $(A1_DIR)/patched.odb
 
-$(A1_DIR)/patch.inputs: $(A1_DIR)/synth.v $(ECO_DIR)/final.odb eco/a1_patch.py eco/netsim.py FORCE
+$(A1_DIR)/patch.inputs: $(A1_DIR)/synth.v $(ECO_DIR)/final.odb eco/a1_patch.py eco/netsim.py flow/spare_reach.py FORCE
 	@mkdir -p $(A1_DIR)
 	@{ sha256sum $(filter-out FORCE,$^); openroad -version; } > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
