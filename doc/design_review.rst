@@ -262,7 +262,7 @@ medium for a budget or goal that fails without a change of plan, and low for a r
        one group a bit.
      - medium
      - Every group holds two multiplexers. A spare clock gate is not provided, because each would bring a gate and a
-       leaf into the clock tree, about 128 buffers for 64 groups, against 74 of room under the limit of 1,571 clock
+       leaf into the clock tree, about 120 buffers for 60 groups, against 74 of room under the limit of 1,571 clock
        buffers.
      - the plan
    * - S6
