@@ -1133,3 +1133,63 @@ reaches them.
    * - first stage of the AHB side's core-reset synchronizer stuck at 1
      - the AHB side sees the core reset end one ``hclk`` cycle earlier, which moves the threshold push and the rise
        of ``cand_ready`` by one ``hclk`` cycle within the asynchronous uncertainty that the interface allows
+
+Revision A1
+-----------
+
+The testbench of A1 is the locked testbench with the patch ``eco/a1_bench.patch``, which ``make a1-sources``
+applies to the copy under ``build/a1/``. It keeps every check and every run of the locked testbench, and
+``design_a1.json`` lists the same eleven runs. The values that A1 defines anew replace A0's: ID reads
+``0x4B505232``, and KEYPOINTS reads 0 while ``kp_ready`` is held low.
+
+Two rules are applied to every read of KEYPOINTS and STATUS in every run, as its data phase ends. Let A be the
+``hclk`` edge that ends the read's address phase.
+
+* KEYPOINTS must be at least the number of transfers made two ``clk`` periods and four ``hclk`` periods before A,
+  and at most the number made two ``clk`` periods before A. The count restarts when ``rst_n`` is released. Within
+  six ``hclk`` edges of a core reset the lower limit is 0, because a read as the reset asserts may return any bit
+  cleared.
+* STATUS[4] must equal ``kp_valid`` as sampled at the third or the second ``hclk`` edge before A, where a sample
+  taken while ``hresetn`` is low counts as 0. It must be 0 in every read in which STATUS[3] is 1, and it may read
+  0 within four edges of a core reset. Bits 31 to 5 must be 0.
+
+The second rule is the latency stated under Registers in the interface specification, written as samples: a read
+that ends at the first or second edge after a change returns the old value, one at the third edge either value,
+and one from the fourth edge the new value.
+
+The directed checks of A1 are placed in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Run
+   * - KEYPOINTS read for 220 ``clk`` cycles while twelve keypoints fill the FIFO behind ``kp_ready`` held low,
+       then 0
+     - ``+test=backpressure``
+   * - four single transfers from the full FIFO, with KEYPOINTS read in every ``hclk`` cycle around each, then 4
+     - ``+test=backpressure``
+   * - one keypoint at a time, four times, with STATUS read in every ``hclk`` cycle while ``kp_valid`` rises and
+       while it falls after the only transfer
+     - ``+test=backpressure``
+   * - core reset asserted while ``kp_valid`` and ``kp_ready`` are both 1, for 12 ``clk`` cycles, with STATUS and
+       KEYPOINTS read in every ``hclk`` cycle from before the reset to after its release
+     - ``+test=core_reset``
+   * - AHB reset asserted in a transfer, for four ``hclk`` cycles, then eight reads of STATUS from the first
+       ``hclk`` cycle after the release (bit 4 is 0 in the first and 1 in the eighth), KEYPOINTS and ID
+     - ``+test=ahb_reset``
+   * - both resets asserted in a transfer at a random point of the ``clk`` cycle, with STATUS and KEYPOINTS read
+       from the first ``hclk`` cycle after ``hresetn`` until after the release of ``rst_n`` (every read 0 in bit 4
+       and in KEYPOINTS, STATUS[3] seen at 1, and then 0)
+     - ``+test=resets +seed=1``, ``+test=resets +seed=3``
+   * - STATUS and KEYPOINTS added to the first reads after each AHB reset of the locked runs
+     - ``+test=ahb_reset``, ``+test=resets``
+   * - ID ``0x4B505232`` in every check of ID
+     - ``+test=ahb``, ``+test=ahb_reset``, ``+test=resets``
+
+The patched testbench must fail on A0's RTL. Run on A0's RTL, it stops at the ID in ``+test=ahb``,
+``+test=ahb_reset`` and ``+test=resets``, at KEYPOINTS with ``kp_ready`` held low in ``+test=backpressure``, and at
+STATUS[4] in ``+test=core_reset``. The other five runs pass on A0.
+
+Of A1's mutant draw, only the first two mutants of the table above survive the patched testbench.
