@@ -23,6 +23,11 @@ check: $(BUILD_DIR)/5_place.odb
 # continuous integration: sources, bench and mutants, then the flow through placement with its own checks
 ci: workdir-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) a1-sources kit-update
+	@mkdir -p build/ci_a1
+	sed -z -e 's|,\n    "build/$(DESIGN)_a1/crossings.toml"\]|]|' signoff/$(DESIGN)_a1.toml > build/ci_a1/$(DESIGN)_a1.toml
+	! grep -q crossings.toml build/ci_a1/$(DESIGN)_a1.toml
+	signoff run build/ci_a1/$(DESIGN)_a1.toml --only bench,coverage,mutants --out build/signoff/ci_a1
 	$(MAKE) place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early

@@ -36,3 +36,19 @@ start = "build/dundalk_kpr_eco/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "base_layers"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "A1 is a metal-only change of A0, and every mask that it changes costs a new reticle. Ports, pins, their order and the outline stay because the chip around the block is already drawn. Placement and the base layers stay because the spare cells of A0 are rewired where they stand, and a moved or added cell would change the base masks. Only the Metal1, Via1, Metal2, Via2 and Metal3 masks may change, so every wire, via and fill shape from Via3 up to TopMetal1 stays: Via3, Metal4, Via4 and Metal5 carry upper signal wires and the power grid, and TopVia1 and TopMetal1 carry the grid straps where the chip feeds the block. Logic is not kept, because A1 changes the function (ID, KEYPOINTS and STATUS[4])."
+
+# faults of A1's new logic that the random mutant draw may miss
+[[fault]]
+name = "status_without_core_reset"
+build = "tests/faults/a1_fault.sh status_without_core_reset"
+fails = "bench"
+
+[[fault]]
+name = "synchronizer_without_reset"
+build = "tests/faults/a1_fault.sh synchronizer_without_reset"
+fails = "bench"
+
+[[fault]]
+name = "synchronizer_one_stage"
+build = "tests/faults/a1_fault.sh synchronizer_one_stage"
+fails = "bench"
