@@ -5,8 +5,13 @@
 # The repair judges the nets it changes on their global-route estimate, and their routed wires can be longer
 # (runs/r19), so the block is extracted again after each round and the rounds go on while a miss is left, up to
 # fix_rounds.
-# In r23 each of three rounds still gained (-0.577, -0.400, -0.275, then -0.060 ns), so a fourth is allowed.
-set fix_rounds 4
+# In r23 each of three rounds still gained (-0.577, -0.400, -0.275, then -0.060 ns), so a fourth is allowed, and in
+# r43 the lead changes of round 1 left slow-corner hold misses at SRAM inputs for three more, so a fifth.
+set fix_rounds 5
+# The rounds repair setup to a wider margin than the earlier stages, because the flow's port delay reference is
+# chosen before the parasitics are read and put input paths about 30 ps better than the sign-off (runs/r41): r43
+# ended with kp_ready at +0.149 ns by the sign-off, below the +0.248 ns that release 1.2 holds.
+set fix_setup_margin 0.3
 set pin_buffer sg13g2_buf_4
 source flow/macro_pins.tcl
 source flow/macro_lead.tcl
@@ -30,9 +35,9 @@ proc fix_misses {} {
     set misses {}
     foreach corner [get_scenes *] {
         set scene [sta::find_scene $corner]
-        foreach {kind side} {setup max hold min} {
+        foreach {kind side floor} [list setup max [expr {$::fix_setup_margin * 1e-9}] hold min 0] {
             set slack [sta::worst_slack_scene $scene $side]
-            if {$slack < 0} {
+            if {$slack < $floor} {
                 lappend misses "$kind $corner [format %.3f [expr {$slack * 1e9}]] ns"
             }
         }
@@ -109,7 +114,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         $driver_far_distance]
     puts "post-route repair round $round put $driver_buffers buffers beside cell outputs"
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+    repair_timing -setup -setup_margin $fix_setup_margin -max_utilization $repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
     # legalization moves only new and resized cells

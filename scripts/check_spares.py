@@ -130,8 +130,9 @@ for name in sorted(set(expected) & set(spares)):
         errors.append(f"{name} is not placed inside the die")
     if inst.getPlacementStatus() != "FIRM":
         errors.append(f"{name} is {inst.getPlacementStatus()}, not FIRM")
-    if not from_def and inst.isDoNotTouch() != (kind != flop_kind):
-        errors.append(f"{name} has dont_touch {'set' if inst.isDoNotTouch() else 'unset'}")
+    # the clock tree stage sets dont_touch on the spare flops once their tree is built, so a flop may have either
+    if not from_def and kind != flop_kind and not inst.isDoNotTouch():
+        errors.append(f"{name} has dont_touch unset")
 
     # inputs on the group's ties, the flop clock on a clock port and its scan pins on scan nets
     group_ties = {f"spare_g{group}_{tie_kind}_{index}" for index in range(tie_count)}
@@ -171,7 +172,8 @@ for name in sorted(set(expected) & set(spares)):
         elif kind == flop_kind:
             functional = [other for other in loads if other.getMTerm().getName() != "SCD"
                           and not other.getInst().getName().startswith(f"{scan_out}_buffer_")
-                          and not other.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))]
+                          and not other.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate",
+                                                                                      "sg13g2_antennanp"))]
             if functional or net.getBTerms():
                 errors.append(f"{name}/{iterm.getMTerm().getName()} drives {len(functional) + len(net.getBTerms())}"
                               " pins off the scan path")
