@@ -1059,10 +1059,11 @@ Clocking and reset
 The spare flops are clocked in the base layers. A metal-only ECO could hang an unclocked flop only on an existing
 leaf, most of which already drive the fanout limit of 8, and the new load would move that leaf's arrival. Each
 spare flop hangs on the clock net of its domain's port as an ordinary ungated register, and the tree builder gives
-it leaves and middles like the other ungated registers and balances it with them. The flops are marked
-dont_touch only once their tree is built, because the tree builder inserts its buffers on the sink nets and stops
-with ODB-0370 at a dont_touch sink, and stitching connects their scan inputs. Without the mark a repair of the
-route stage changed one spare flop, whose legalization then left it PLACED in place of FIRM (run r43).
+it leaves and middles like the other ungated registers and balances it with them. The flops are not marked
+dont_touch, because the tree builder inserts its buffers on the sink nets and stops with ODB-0370 at a dont_touch
+sink, stitching connects their scan inputs, and hold repair stops with RSZ-3009 on a scan path into a dont_touch
+flop. A repair of the route stage that resizes a spare flop leaves it PLACED (run r43), so each repair round sets
+the spares FIRM again, and ``scripts/check_spares.py`` holds their master and place.
 
 A1 takes two ``hclk`` flops in the AHB region, so a single group there would leave none for a second fix. Eight
 spare flops are therefore on ``hclk``. The groups are ranked by path from the ``hclk`` register nearest the centroid of all ``hclk`` registers,
@@ -1130,7 +1131,7 @@ Checks
 ------
 
 ``scripts/check_spares.py`` reads a database and the plan, and fails unless every planned spare is present and no
-other, of its cell, placed FIRM inside the die, every gate, tie and diode marked dont_touch, with every
+other, of its cell, placed FIRM inside the die, marked dont_touch if and only if it is not a flop, with every
 input on a tie of its own group, every gate output unloaded, each tie within the fanout limit and within its
 group, each flop clock reaching a clock port, each flop ``RESET_B`` on its group's tie high, ``SCE`` on
 ``scan_en`` and ``Q`` on the scan path alone (with the buffers and antenna diodes of that path). Given the chain list it also fails unless every spare flop is on a

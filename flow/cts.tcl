@@ -218,15 +218,6 @@ estimate_parasitics -placement
 report_clocks $macro_name $bank_slice_pattern $build/clocks_cts_tree.txt
 report_slack
 
-# spare flops
-# the tree builder needed them free, but from here on a repair could resize one, and legalization then leaves it
-# PLACED in place of FIRM (r43)
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-        $inst setDoNotTouch 1
-    }
-}
-
 # timing repair
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

@@ -143,6 +143,16 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
+
+    # spares back to FIRM
+    # a repair that resizes a spare flop leaves it PLACED (r43), and a dont_touch mark on the flops instead stops
+    # hold repair on the scan path into one (RSZ-3009, r44); check_spares.py holds their master and place
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            puts "post-route repair round $round: [$inst getName] set FIRM again"
+            $inst setPlacementStatus FIRM
+        }
+    }
     check_placement
     # the extraction read for the repair still holds the networks of nets whose pins the repair changed or freed,
     # and the incremental router's timing update reads them: an ECO round on the r28 database stopped there with a

@@ -130,9 +130,8 @@ for name in sorted(set(expected) & set(spares)):
         errors.append(f"{name} is not placed inside the die")
     if inst.getPlacementStatus() != "FIRM":
         errors.append(f"{name} is {inst.getPlacementStatus()}, not FIRM")
-    # the clock tree stage sets dont_touch on the spare flops once their tree is built, so a flop may have either
-    if not from_def and kind != flop_kind and not inst.isDoNotTouch():
-        errors.append(f"{name} has dont_touch unset")
+    if not from_def and inst.isDoNotTouch() != (kind != flop_kind):
+        errors.append(f"{name} has dont_touch {'set' if inst.isDoNotTouch() else 'unset'}")
 
     # inputs on the group's ties, the flop clock on a clock port and its scan pins on scan nets
     group_ties = {f"spare_g{group}_{tie_kind}_{index}" for index in range(tie_count)}
