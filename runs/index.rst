@@ -490,3 +490,23 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.019 fast (ECO +0.021), was -0.011 (ECO -0.014) in the clock report
      - as r38
      - as r38
+   * - :doc:`r42_spare_trials`
+     - 25cb6d1 and de9f861 on r38's placement
+     - spare stage: trial a through final (64 groups), trial b through the clock tree (60 groups, scan spares)
+     - 42,108
+     - 1,098,151 cell area (trial a)
+     - +0.251 (trial a, own timing)
+     - 0
+     - +0.051 fast (trial a)
+     - 2
+     - 0 (router)
+   * - :doc:`r43_base_a0`
+     - d98cfcc flow files, r38's placement
+     - 1.2 base A0 with spares, kit-update ECO, A1 patch; A1 route left 11 markers
+     - 42,108
+     - 1,100,065 cell area (sign-off)
+     - +0.149 (ECO +0.192)
+     - 0
+     - -0.005 slow (ECO +0.028)
+     - 0
+     - 0 (kit deck)

@@ -25,6 +25,12 @@ again. r38 failed only the sign-off's record of its main figures and the SDC che
 faults of project files that later commits mend (`runs/r38_release.rst`). Release 1.0 stays commit 8ce63b0, signed
 off by run r35 (`runs/r35_release.rst`). Every figure below is from r38 and r39 unless the table says otherwise.
 
+Release 1.2 is in preparation and not signed off. It adds spare cells to the base layers (revision A0) and takes
+a small register change (revision A1: `ID`, `KEYPOINTS` counting transfers, `STATUS[4]`) onto the kit-update
+database of A0 as a metal-only ECO on Metal1 to Metal3 (`doc/specification.rst`, "Spare cells" and "Metal-only
+revision"; `doc/interface.rst` marks each A1 difference). Its first build, run r43, is described under "Release 1.2
+in preparation" below; no release run of 1.2 has been made.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
@@ -67,6 +73,26 @@ Measured on the routed frozen database at the slow corner unless stated (`make c
 | setup slack, frozen / ECO | no lower than r35's | +0.248 / +0.207 ns | +0.285 / +0.297 ns |
 | hold slack, every corner, both modes | met | +0.050 ns worst | +0.019 ns worst (fast) |
 
+### Release 1.2 in preparation
+
+Run r43 built A0 from r38's placement with the flow files of commit d98cfcc, then the kit-update ECO and a first A1
+attempt (`runs/r43_base_a0.rst`); later commits mend the causes of its misses, and r43's figures are not those of a
+release.
+
+| Figure | Target | Release 1.1 (r38, r39) | r43 |
+|---|---|---|---|
+| setup slack, slow, frozen / ECO | no lower than +0.248 / +0.207 ns | +0.285 / +0.297 ns | +0.149 / +0.192 ns (missed) |
+| hold slack, every corner, both modes | met | +0.019 ns worst | -0.005 ns at one SRAM input, slow (missed); ECO +0.028 ns |
+| latest `clk` arrival | at most 2.8 ns | 2.761 ns | 2.769 ns |
+| clock tree buffers | at most 1,571 and 53,691 um2 | 1,497, 29,624 um2 | 1,502, 29,867 um2 |
+| hold cells, frozen | at most 672 | 605 | 725 (missed) |
+| SRAM clock leads | 0.7 +/- 0.1 ns | 0.44 to 0.75 ns | 0.48 to 0.74 ns, banks 0 and 1 at 0.50 and 0.48 ns (missed) |
+| `clock_power_mw`, frozen / ECO | at most 11.0 mW | 7.19 / 7.44 mW | 7.67 / 7.93 mW |
+| `power_mw`, frozen / ECO | below 45.75 / 46.92 mW | 36.06 / 37.07 mW | 37.21 / 38.24 mW |
+| spare cells | 1% to 2% of the logic area | none | 1,560 cells, 20,902 um2 (1.94% of r38's logic) |
+| kit-update ECO | no banned cell, frozen items and spares unchanged | passes | frozen check passes, 292 cells added |
+| A1 | metal-only on Metal1 to Metal3, SIGNOFF PASS | none | patch found (2 spare flops, 5 spare gates, 5 spare buffers and rewires of existing pins); route left 11 markers (missed) |
+
 ## What is closed and what is open
 
 Closed: release 1.1 signs off both configurations with the release bars in r39, with the clock tree of
@@ -88,7 +114,7 @@ Open (also in `signoff/pending`):
   leaves.
 * Six of the ten SRAM clock leads lie outside 0.7 +/- 0.1 ns (0.44 to 0.75 ns). The lead is set at the clock tree
   stage on placement parasitics, and routing brings the slices 0.3 to 0.4 ns earlier than the macro branches. The read
-  paths meet setup. The lead is to be set again on the routed database.
+  paths meet setup. From release 1.2 the route stage sets the lead again on the routed database (runs r40 and r43).
 * Hold at the fast corner is met by +0.019 ns, less than release 1.0's +0.050 ns. The flow's own clock report of r38
   and r39 read the worst paths from the `cand_data` and `tile_data` inputs 11 ps negative, because it read the
   constraints before the parasitics and so chose another port delay reference. It now agrees with the sign-off at
@@ -100,6 +126,22 @@ Open (also in `signoff/pending`):
 * The global router writes its congestion reports through a stale pointer to the file name. The flow holds each name
   for the whole session, and `make signoff` fails if a session leaves a file in the working directory.
 
+Open for release 1.2 (run r43, `runs/r43_base_a0.rst`, also in `signoff/pending`):
+
+* Setup slack +0.149 ns frozen and +0.192 ns after the ECO, below release 1.0's +0.248 and +0.207 ns, on `kp_ready`
+  into an output FIFO clock gate. The post-route rounds now repair setup to 0.3 ns; not yet rebuilt.
+* Hold at the slow corner misses by 5 ps at one SRAM data input of bank 1, left by the rounds that follow the lead
+  changes. A fifth round is now allowed; not yet rebuilt.
+* Hold cells 725 against 672: the leads add hold cells before the macro inputs (294, r38: 258), and the spare flops
+  in the chains add some on scan paths.
+* SRAM clock leads of banks 0 and 1 stay at 0.50 and 0.48 ns after the second attempt (routed leads set by the
+  route stage): their long branches have no delay buffer left to take out.
+* A1's route on Metal1 to Metal3 with every other wire held left 11 markers at pin access; the next attempt lets the
+  router move the Metal1 to Metal3 parts of the neighbouring nets, which the mask budget allows.
+* The record of the sign-off figures (`runs/signoff.csv`) still holds release 1.1's, and has no row for
+  `dundalk_kpr_a1`; it is renewed from the build that precedes the 1.2 release run.
+* `make drc-extra` has not been run on a 1.2 layout.
+
 The account of the runs up to r33 is in `runs/history.rst`, and every run has a record in `runs/`.
 
 ## Tools and use
@@ -110,13 +152,15 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Py
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of CI: sources, bench, coverage and mutants, the flow through placement, the floorplan check and the early constraint check |
+| `make ci` | the test command of CI: sources, bench, coverage and mutants of A0 and of A1, the flow through placement, the floorplan check and the early constraint check |
 | `make place`, `make route`, `make final` | the flow into `build/dundalk_kpr/`, stage by stage, to the final database, netlist and GDS |
-| `make signoff` | the whole flow, the sign-off command and the project's own scripts, both hand-off packages, and the late kit update's ECO with its sign-off (`SIGNOFF_FLAGS=--release` for a release, `RUN=` names the run in the packages) |
+| `make signoff` | the whole flow, the sign-off command and the project's own scripts, the hand-off packages, the late kit update's ECO with its sign-off, and revision A1 with its sign-off (`SIGNOFF_FLAGS=--release` for a release, `RUN=` names the run in the packages) |
 | `make handoff`, `make handoff-eco` | the hand-off package of the frozen and of the ECO database, with its check (`doc/integration.rst`) |
 | `make eco`, `make signoff-eco` | the late kit update's ECO on the signed-off database, and its sign-off |
 | `make clock-tree`, `make clock-tree-eco` | the clock tree report of each database at three corners |
 | `make drc-extra` | the kit's extra DRC rules and density rules on the routed block |
+| `make eco-a1`, `make signoff-a1`, `make handoff-a1` | revision A1 by metal-only ECO on the kit-update database (RTL and bench patches in `eco/`, second design file `design_a1.json`), its sign-off (`signoff/dundalk_kpr_a1.toml`) and its hand-off package |
+| `make a1-sources`, `make a1-synth` | A1's patched copies of the RTL and bench under `build/a1/`, and A1's synthesis |
 | `make overview` | the picture above, from the routed database |
 
 `build/` holds every result and is never committed. `doc/` holds the specification, the interface specification,
