@@ -429,7 +429,7 @@ COMPARE_LAYERS := $(PYTHON_EXE) scripts/compare_layers.py
 HELD_NETS_CHECK := python3 scripts/check_held_nets.py
 
 eco-a1: a1-sources a1-synth a1-patch held-nets-selftest compare-layers-selftest $(A1_DIR)/final.odb
-	$(HELD_NETS_CHECK) $(ECO_DIR)/final.def $(A1_DIR)/final.def $(A1_DIR)/changed_nets.txt | tee $(A1_DIR)/held_nets.txt
+	$(HELD_NETS_CHECK) $(ECO_DIR)/final.def $(A1_DIR)/final.def $(A1_DIR)/routed_nets.txt | tee $(A1_DIR)/held_nets.txt
 	$(COMPARE_LAYERS) $(ECO_DIR)/final.gds $(A1_DIR)/final.gds --out $(A1_DIR)/layers.txt | tee $(A1_DIR)/layers.log
 
 $(A1_DIR)/route.inputs: $(A1_DIR)/patched.odb $(A1_DIR)/changed_nets.txt $(ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/banned.txt \
@@ -440,8 +440,20 @@ $(A1_DIR)/route.inputs: $(A1_DIR)/patched.odb $(A1_DIR)/changed_nets.txt $(ECO_D
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # the GDS, netlist, parasitics and crossing list come with the database, so no target names them apart
+# an attempt that leaves markers names the neighbouring nets in ripped_nets.txt and exits with 3, and the next
+# attempt routes them again with the changed nets
+A1_ROUTE_ATTEMPTS := 3
 $(A1_DIR)/final.odb: $(A1_DIR)/route.inputs
-	$(OPENROAD_PYTHON) eco/a1_route.py $(ECO_DIR)/final.odb | tee $(A1_DIR)/route.log
+	rm -f $(A1_DIR)/ripped_nets.txt
+	for attempt in $$(seq $(A1_ROUTE_ATTEMPTS)); do \
+	    status=0; \
+	    $(OPENROAD_PYTHON) eco/a1_route.py $(ECO_DIR)/final.odb > $(A1_DIR)/route_$$attempt.log 2>&1 || status=$$?; \
+	    cp $(A1_DIR)/route_$$attempt.log $(A1_DIR)/route.log; \
+	    tail -n 5 $(A1_DIR)/route.log; \
+	    if [ $$status = 0 ]; then break; fi; \
+	    if [ $$status != 3 ] || [ $$attempt = $(A1_ROUTE_ATTEMPTS) ]; then \
+	        echo "error: A1 route attempt $$attempt failed ($(A1_DIR)/route_$$attempt.log)"; exit 1; fi; \
+	done
 	$(OPENROAD) eco/a1_final.tcl | tee $(A1_DIR)/final.log
 	$(OPENROAD_PYTHON) eco/a1_crossing.py $(ECO_DIR)/final.odb $@ | tee $(A1_DIR)/crossing.log
 	BUILD_DIR=$(A1_DIR) $(PYTHON_EXE) flow/stream.py $(A1_DIR)/final.def $(A1_DIR)/final.gds

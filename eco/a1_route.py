@@ -42,6 +42,10 @@ def fail(message):
     sys.exit(1)
 
 
+# exit status that asks for another attempt with the neighbours named in ripped_nets.txt
+RETRY = 3
+
+
 # wires as paths
 # the decoder gives no patch offsets to Python, so they are read from the wire's operands in order
 RECT_OPCODE = 14
@@ -235,6 +239,24 @@ for name in changed:
         fail(f"changed net {name} is a special net")
     if net.getWire() is not None:
         fail(f"changed net {name} still has its old wire")
+
+# neighbours ripped up
+# the budget allows every net's Metal1 to Metal3 wiring to move, so a net that an earlier attempt named in a marker
+# is routed again with the changed nets, keeping its wiring from Via3 up like theirs
+ripped = []
+if os.path.isfile(f"{a1}/ripped_nets.txt"):
+    with open(f"{a1}/ripped_nets.txt") as stream:
+        ripped = [line.strip() for line in stream if line.strip() and line.strip() not in changed]
+for name in ripped:
+    net = patched.findNet(name)
+    if net is None or net.isSpecial():
+        fail(f"ripped net {name} is not a signal net of the patched database")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+changed = changed + ripped
+print(f"a1 route rips up {len(ripped)} neighbouring nets")
+with open(f"{a1}/routed_nets.txt", "w") as stream:
+    stream.writelines(f"{name}\n" for name in changed)
 odb.write_def(patched, f"{a1}/patched.def")
 cells_before = len(patched.getInsts())
 step_done("patched database")
@@ -371,7 +393,27 @@ with open(f"{a1}/route_drc.rpt") as stream:
     markers = sum(1 for line in stream if line.startswith("violation type"))
 print(f"a1 route drc markers {markers}")
 if markers:
-    fail(f"the detailed route left {markers} markers ({a1}/route_drc.rpt)")
+    neighbours = set()
+    with open(f"{a1}/route_drc.rpt") as stream:
+        for line in stream:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    if not source.startswith("net:"):
+                        continue
+                    # the report escapes brackets as the DEF does, the database may not
+                    for name in (source[4:], source[4:].replace("\\", "")):
+                        net = patched.findNet(name)
+                        if net is not None and not net.isSpecial() and name not in changed:
+                            neighbours.add(name)
+                            break
+    neighbours = sorted(neighbours)
+    if not neighbours:
+        fail(f"the detailed route left {markers} markers between routed nets alone ({a1}/route_drc.rpt)")
+    with open(f"{a1}/ripped_nets.txt", "a") as stream:
+        stream.writelines(f"{name}\n" for name in neighbours)
+    print(f"error: the detailed route left {markers} markers ({a1}/route_drc.rpt); "
+          f"{len(neighbours)} neighbours are ripped up in the next attempt: {' '.join(neighbours)}")
+    sys.exit(RETRY)
 if len(block.getInsts()) != cells_before:
     fail(f"the scratch session holds {len(block.getInsts())} cells, the patched database {cells_before}")
 
