@@ -1249,7 +1249,10 @@ routed again as a whole. Every existing shape is kept, a new load gets a branch 
 the nearest shape of the net on those layers, and a load taken off loses only its own stub. The router moves wires
 beside the ones it is given, and a FIXED wire does not hold it. The branches are therefore routed in a scratch
 session read from the DEF, in which every other wire is held as special wiring, with signal routing limited to
-Metal1 to Metal3, and their wiring is then added to A1's DEF. The rest of the DEF is A0's.
+Metal1 to Metal3, and their wiring is then added to A1's DEF. The rest of the DEF is A0's. With every other wire
+held, the first attempt of run r43 left 11 markers at the pin access of loads and spares. The budget allows any
+net's Metal1 to Metal3 wiring to move, so a neighbour named in a marker is routed again in the next attempt with the
+changed nets, keeping its wiring from Via3 up like theirs, for up to three attempts.
 
 The block carries no metal fill, which the chip adds (see the integration notes), and its filler cells are base
 layers, so A1 neither removes nor adds fill.
