@@ -422,6 +422,11 @@ if len(block.getInsts()) != cells_before:
 layers_used = {}
 for name in changed:
     source = block.findNet(name).getWire()
+    terminals = len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms())
+    if source is None and terminals < 2 and name not in kept_paths:
+        # a net that the patch left with its driver alone needs no wire
+        print(f"a1 route leaves {name} without a wire, as it has {terminals} terminal")
+        continue
     if source is None:
         fail(f"changed net {name} has no wire after routing")
     routed = wire_paths(source, name)
