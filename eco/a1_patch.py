@@ -678,8 +678,15 @@ class Patch:
             self.spares_used.append(name)
             self.register_names[name] = register
             for pin in outputs:
-                output = self.new_net()
-                self.connect(name, pin, output)
+                # a spare scan flop's output already drives the next flop of its chain, which must keep it
+                existing = self.insts[name].findITerm(pin).getNet()
+                if existing is not None:
+                    output = plain(existing.getName())
+                    self.nets.setdefault(output, existing)
+                    self.changed.add(output)
+                else:
+                    output = self.new_net()
+                    self.connect(name, pin, output)
                 self.report.append("spare %s (%s) on %s takes register %s, %s drives %s" % (
                     name, spare_master, root, register, pin, output))
 
