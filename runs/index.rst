@@ -510,3 +510,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - -0.005 slow (ECO +0.028)
      - 0
      - 0 (kit deck)
+   * - :doc:`r44_route_fixes`
+     - 3b5441e on r43's ``7_cts.odb``
+     - route stage and frozen sign-off: setup repaired to 0.3 ns, spares FIRM after each round
+     - 42,108
+     - 1,100,100 cell area (sign-off)
+     - +0.353 (sign-off)
+     - 0
+     - -0.004 slow (sign-off)
+     - 0
+     - 0 (kit deck)

@@ -87,6 +87,74 @@ AHB-Lite slave and four buffers along the two long nets:
    rewire u_ahb.hrdata[4]$_DFF_PN0_/D from u_ahb.read_data[4] to a1_patch_7, the output of 4 spare gates
    rewire _60501_/B from kp_push to kp_release, 14 endpoints
 
-Its 35 changed nets were routed on Metal1 to Metal3 with every other net held, and the router's 64 passes ended
-at 11 markers, so no A1 database, GDS or sign-off came out of r43. Not run in r43: ``make drc-extra``, the
-overview picture, the A1 sign-off and package, and any release bar.
+Attempt 1 routed its 35 changed nets on Metal1 to Metal3 with every other net held, and the router's 64 passes
+ended at 11 markers (7 shorts and 4 spacing faults between a patch net and a held net at the pin access of a load
+or a spare), so ``make eco-a1`` stopped there.
+
+Attempt 2 (commits 57a5755 to 14adad8) lets the route rip up the neighbours named in the markers, which the mask
+budget allows as long as their wiring from Via3 up stays, and mends two faults that only a finished route showed:
+a net that the patch leaves with its driver alone needs no wire, and a spare scan flop taken for a register must
+keep its output net, which the first patch had replaced and so left two scan inputs undriven. Its patch steps and
+the route of the seven neighbours were run by hand on r43's databases, in the order that ``make eco-a1`` runs them,
+with the neighbour list of attempt 1:
+
+.. code-block:: text
+
+   a1 route rips up 7 neighbouring nets
+   a1 route drc markers 0
+   a1 route paths of the new route by layer: Metal1 173, Metal2 1391, Metal3 822, Via1 173, Via2 455
+   layers that differ: Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0),
+       Metal3.drawing (30/0)
+   every layer outside the budget is equal in build/dundalk_kpr_eco/final.gds and build/dundalk_kpr_a1/final.gds
+   NETS: 55700 held nets, 55700 equal, 0 differ, 0 missing; 40 changed nets differ from the start
+
+The patch uses 12 spares (two ``hclk`` scan flops, five gates and a tie of group 7 beside the AHB-Lite slave, and
+four buffers along the two long nets) and changes 33 nets, and the route takes 7 more.
+
+``signoff run signoff/dundalk_kpr_a1.toml`` on the result, with ``scripts/scan_sim.py`` and ``scripts/xcheck.py``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  frozen       12 of 12 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  faults       3 of 3 items passed
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 1 of 55704 loaded nets have no or partial parasitics (unrouted or open?):
+                g_bank\[7\].u_bank.landing_q\[14\]
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst fanout17674/X 10 (at most 8), place27812/X 9
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for dundalk_kpr_a1: run once with --record, and commit it
+   SIGNOFF FAIL dundalk_kpr_a1 (not signed off): 29 passed; failed: parasitics, electrical, record
+   scan shift pass (eight chains intact, the two spare flops in chain 7)
+
+The frozen check holds the ports, outline, pins, pin order, placement, base layers and every layer from Via3 to
+TopMetal1, and the equivalence check proves the A1 synthesis with the spare flops in place of the synchronizer's
+registers, under their spare names. Three faults remain in attempt 2:
+
+* ``landing_q[14]`` of bank 7, one of the ripped neighbours, is open in the sign-off's extraction although the
+  routing check passes. Its kept Metal4 and Metal5 pieces are joined at their Via3 landings by the new Metal3
+  route; the join that the extraction misses was not traced.
+* The patch taps nets for new loads by function and distance alone, so the reset buffer of the AHB domain
+  (``fanout17674``) takes the two ``RESET_B`` pins to a fanout of 10, and ``place27812`` a spare gate's input to
+  9, against the limit of 8. Taps must leave out nets at the limit, where the reset tree has other buffers of the
+  same function.
+* Setup at the slow corner is +0.085 ns against +0.192 ns on the kit-update database, so A1 costs 0.107 ns, on the
+  same ``kp_ready`` paths into the output FIFO's clock gates. The cause within A1's 40 rerouted nets was not traced.
+
+=======================  ======================  ======================  ======================
+Figure                   frozen A0               kit-update ECO          A1 (attempt 2)
+=======================  ======================  ======================  ======================
+setup slack, slow        +0.149 ns               +0.192 ns               +0.085 ns
+hold slack, worst        -0.005 ns               +0.028 ns               +0.028 ns
+``power_mw``             37.21 mW                38.24 mW                38.25 mW
+cells added              none                    292                     0
+nets rerouted            none                    36,266                  40
+masks changed            all                     all                     Metal1, Via1, Metal2,
+                                                                         Via2, Metal3
+=======================  ======================  ======================  ======================
+
+Not run in r43: ``make drc-extra``, the overview picture, A1's hand-off package, ``check_spares.py`` on A1 (it has
+no mode for a used spare yet), and any release bar.

@@ -29,7 +29,7 @@ Release 1.2 is in preparation and not signed off. It adds spare cells to the bas
 a small register change (revision A1: `ID`, `KEYPOINTS` counting transfers, `STATUS[4]`) onto the kit-update
 database of A0 as a metal-only ECO on Metal1 to Metal3 (`doc/specification.rst`, "Spare cells" and "Metal-only
 revision"; `doc/interface.rst` marks each A1 difference). Its first build, run r43, is described under "Release 1.2
-in preparation" below; no release run of 1.2 has been made.
+in preparation" below, with run r44 of the route-stage fixes that followed; no release run of 1.2 has been made.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ release.
 
 | Figure | Target | Release 1.1 (r38, r39) | r43 |
 |---|---|---|---|
-| setup slack, slow, frozen / ECO | no lower than +0.248 / +0.207 ns | +0.285 / +0.297 ns | +0.149 / +0.192 ns (missed) |
+| setup slack, slow, frozen / ECO | no lower than +0.248 / +0.207 ns | +0.285 / +0.297 ns | +0.149 / +0.192 ns (missed); +0.353 ns frozen in r44 |
 | hold slack, every corner, both modes | met | +0.019 ns worst | -0.005 ns at one SRAM input, slow (missed); ECO +0.028 ns |
 | latest `clk` arrival | at most 2.8 ns | 2.761 ns | 2.769 ns |
 | clock tree buffers | at most 1,571 and 53,691 um2 | 1,497, 29,624 um2 | 1,502, 29,867 um2 |
@@ -91,7 +91,7 @@ release.
 | `power_mw`, frozen / ECO | below 45.75 / 46.92 mW | 36.06 / 37.07 mW | 37.21 / 38.24 mW |
 | spare cells | 1% to 2% of the logic area | none | 1,560 cells, 20,902 um2 (1.94% of r38's logic) |
 | kit-update ECO | no banned cell, frozen items and spares unchanged | passes | frozen check passes, 292 cells added |
-| A1 | metal-only on Metal1 to Metal3, SIGNOFF PASS | none | patch found (2 spare flops, 5 spare gates, 5 spare buffers and rewires of existing pins); route left 11 markers (missed) |
+| A1 | metal-only on Metal1 to Metal3, SIGNOFF PASS | none | attempt 2: 12 spares, 40 nets rerouted, only Metal1, Via1, Metal2, Via2 and Metal3 differ, equivalence, crossings, frozen layers and slack pass; `SIGNOFF FAIL` on one open net, two fanout pins and the missing record row (missed); A1 costs 0.107 ns of setup (+0.085 ns) |
 
 ## What is closed and what is open
 
@@ -128,16 +128,22 @@ Open (also in `signoff/pending`):
 
 Open for release 1.2 (run r43, `runs/r43_base_a0.rst`, also in `signoff/pending`):
 
-* Setup slack +0.149 ns frozen and +0.192 ns after the ECO, below release 1.0's +0.248 and +0.207 ns, on `kp_ready`
-  into an output FIFO clock gate. The post-route rounds now repair setup to 0.3 ns; not yet rebuilt.
-* Hold at the slow corner misses by 5 ps at one SRAM data input of bank 1, left by the rounds that follow the lead
-  changes. A fifth round is now allowed; not yet rebuilt.
+* Setup slack +0.149 ns frozen and +0.192 ns after the ECO in r43, below release 1.0's +0.248 and +0.207 ns, on
+  `kp_ready` into an output FIFO clock gate. The post-route rounds now repair setup to 0.3 ns, which gave +0.353 ns
+  frozen in r44 (`runs/r44_route_fixes.rst`); the ECO and A1 have not been rebuilt on it.
+* Hold at the slow corner misses by 4 to 5 ps at one SRAM data input of bank 1 (r43, r44): every round from the
+  fourth leaves it, and a fifth round did not take it. A delay cell placed by `insert_buffer` before a pin that a
+  round leaves twice is the next step.
 * Hold cells 725 against 672: the leads add hold cells before the macro inputs (294, r38: 258), and the spare flops
   in the chains add some on scan paths.
 * SRAM clock leads of banks 0 and 1 stay at 0.50 and 0.48 ns after the second attempt (routed leads set by the
   route stage): their long branches have no delay buffer left to take out.
-* A1's route on Metal1 to Metal3 with every other wire held left 11 markers at pin access; the next attempt lets the
-  router move the Metal1 to Metal3 parts of the neighbouring nets, which the mask budget allows.
+* A1: attempt 1 (every other wire held) left 11 markers at pin access. Attempt 2 rips up the neighbours named in the
+  markers on Metal1 to Metal3, and its result changes only the five budget masks, but its sign-off fails on one
+  ripped neighbour that the extraction reads open, two nets tapped past the fanout limit of 8, and the missing record
+  row, and it costs 0.107 ns of setup on the `kp_ready` paths. Attempt 2 was run by hand on r43's databases, so
+  `make eco-a1` has not yet run it end to end, and A1's hand-off package, integration notes and own spare check are
+  not written.
 * The record of the sign-off figures (`runs/signoff.csv`) still holds release 1.1's, and has no row for
   `dundalk_kpr_a1`; it is renewed from the build that precedes the 1.2 release run.
 * `make drc-extra` has not been run on a 1.2 layout.
