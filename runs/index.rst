@@ -520,3 +520,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - -0.004 slow (sign-off)
      - 0
      - 0 (kit deck)
+   * - :doc:`r45_a1_patch_trial`
+     - 1fbaaea on r39's ECO database with a scratch set of spares
+     - A1 patch derivation and the sign-off's equivalence check of the unrouted patch (pass)
+     - 42,108
+     - as r39
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed

@@ -1,6 +1,6 @@
-=====================================================
-Revision A1 patch derived on the ECO database of r39
-=====================================================
+=========================================================
+r45: revision A1 patch derived on the ECO database of r39
+=========================================================
 
 Revision A1 is made from A0 by a change of Metal1 to Metal3 and Via1 to Via2 alone, so its logic must come from
 rewired pins and spare cells. No database of A0 with spares existed when the patch script was written, so it was
