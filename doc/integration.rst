@@ -130,9 +130,12 @@ off with the release bars in r39 (``runs/r39_release.rst``). The figures of rele
 r38's files, which r39's packages contain unchanged, and the frozen package's output hold report of r39 gives the
 same margins.
 
-Run r46 (commit 6432b6a) built the three packages of release 1.2, which is not yet released: the frozen and the
+The release run r48 (commit 4b0585e) built the three packages of release 1.2 from synthesis: the frozen and the
 ECO package of revision A0, which carries the spare cells, and the package of revision A1 (see Revision A1). Each
-holds the same 17 files and its manifest (``run r46``), and each passes its check. On A0 the late kit update costs
+holds the same 17 files and its manifest (``run r48``, commit 4b0585e), and each passes its check. The three
+databases sign off with the release bars in r48 (``runs/r48_release.rst``). Run r46 (commit 6432b6a) had built the
+same packages before, equal to r48's but for the run name, the commit and the date stamps of the GDS and SPEF
+files, and the figures of release 1.2 in these notes hold for both. On A0 the late kit update costs
 0.090 ns of setup slack at the slow corner (+0.302 ns frozen, +0.212 ns ECO) and no hold slack (+0.049 and +0.050 ns
 at the fast corner).
 
@@ -466,7 +469,7 @@ Masks
 -----
 
 A1 changes Metal1, Via1, Metal2, Via2 and Metal3 alone, so a chip that has the masks of release 1.2 needs five new
-reticles. In run r46 the layer compare of A1's GDS with the ECO GDS found changed shapes on these five layers only
+reticles. In runs r46 and r48 the layer compare of A1's GDS with the ECO GDS found changed shapes on these five layers only
 (63, 63, 1,077, 625 and 915), and the sign-off's frozen check found the base layers, Via3 to TopMetal1, the
 placement, the pins and the ports unchanged. The change uses 13 of the 1,560 spare cells and reroutes 40 nets.
 
@@ -474,7 +477,7 @@ Timing at the ports
 -------------------
 
 A1 moves the port timing by at most a few picoseconds, except on the AHB inputs that feed the new register decode
-and on ``kp_ready``. The largest changes of r46's packages, as setup or hold constraints of an input against the
+and on ``kp_ready``. The largest changes of r48's packages (equal to r46's), as setup or hold constraints of an input against the
 rising edge of its clock and as clock-to-output delays at 15 fF, in ns:
 
 ===========  =====  ======================  ==============  ==============  ==============

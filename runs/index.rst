@@ -550,3 +550,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.049 fast (ECO +0.050, A1 +0.050)
      - 0
      - 0 (kit deck); density fails without fill
+   * - :doc:`r48_release`
+     - 4b0585e, clean clone, empty build folder
+     - release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` from synthesis: A0, kit-update ECO, A1 and the three packages; all three configurations pass, the three packages pass their check
+     - 42,108
+     - 1,095,518 cell area (sign-off)
+     - +0.302 (ECO +0.212, A1 +0.135)
+     - 0
+     - +0.049 fast (ECO +0.050, A1 +0.050)
+     - 0
+     - 0 (kit deck)
