@@ -560,3 +560,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - +0.049 fast (ECO +0.050, A1 +0.050)
      - 0
      - 0 (kit deck)
+   * - :doc:`r49_branch_repeaters`
+     - 5f929fe with ``runs/r49_branch_repeaters.patch``, r48's stages 1 to 7
+     - trial: route stage with larger repeaters on the SRAM branches of banks 0 and 1; all ten leads within 50 ps of 0.7 ns after round 1; the detailed router of round 2 stopped with a segmentation fault
+     - 42,108
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not finished

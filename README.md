@@ -123,14 +123,18 @@ Open in release 1.2 (run r48, `runs/r48_release.rst`, also in `signoff/pending`)
 * SRAM clock leads of banks 0 and 1 are 0.575 and 0.481 ns after the second attempt (leads set again on routed
   parasitics): their bank slices are clocked 0.14 to 0.37 ns earlier than the other banks' and their 2.8 mm
   branches have no delay buffer left to take out. The other eight leads lie between 0.614 and 0.747 ns. 30 of the
-  42 delay cells that hold needs before SRAM data inputs at the slow corner are at these two banks. Faster
-  repeaters or an earlier start on the trunk for these two branches would be the next attempt.
+  42 delay cells that hold needs before SRAM data inputs at the slow corner are at these two banks. The trial r49,
+  after the release, gave the two branches' repeaters the trunk cell on the routed database: all ten leads came
+  within 50 ps of 0.7 ns after the first round, but the detailed router of the second round stopped with a
+  segmentation fault, so the change (`runs/r49_branch_repeaters.patch`) is not in the flow
+  (`runs/r49_branch_repeaters.rst`).
 * `clk` skew is 0.850 ns by the own report and 0.809 ns by the sign-off, against 0.35 ns, as in release 1.1: the
   gate trees stay unbalanced against each other (below), and the tree with the spare flops reads 0.05 ns more.
 * The first post-route round puts a delay cell before every macro input short of hold before it sets the SRAM leads
   again, although the lead changes move those checks. In r48 (as in r46) it put in 45, and the recovery of the next
   round kept 41 of them, because the leads of banks 0 and 1 stayed short. The hold cell target is met (449 of 672
-  allowed). A change of the route stage would need a new release run, so it is left for a later release.
+  allowed). The trial r49 puts in no delay cell in a round that sets leads; it is not in the flow, for the
+  reason above.
 * A1's setup slack at the slow corner is +0.135 ns, below the 150 ps that the ECO margin target asks of the base.
   A1 spends that margin, as an ECO may, on the `kp_ready` paths.
 * The block carries no metal or Activ fill, so the kit's density rules fail on every layer (`make drc-extra`). The
