@@ -1,6 +1,6 @@
 --- a/rtl/dundalk_kpr.sv
 +++ b/rtl/dundalk_kpr.sv
-@@ -330,7 +330,8 @@
+@@ -331,7 +331,8 @@
      .scan_en     (scan_en),
      .tile_error  (tile_error),
      .refine      (refine),
@@ -12,7 +12,7 @@
      .thr_edge    (thr_edge),
 --- a/rtl/kpr_ahb.sv
 +++ b/rtl/kpr_ahb.sv
-@@ -17,6 +17,7 @@
+@@ -18,6 +18,7 @@
    input  logic        tile_error,
    input  logic        refine,
    input  logic        kp_written,
@@ -20,7 +20,7 @@
    input  logic [1:0]  drop_add,
    output logic [15:0] thr_contrast,
    output logic [15:0] thr_edge,
-@@ -55,6 +56,7 @@
+@@ -59,6 +60,7 @@
    logic        tile_error_q;
    logic        tile_error_next;
    logic        refine_hclk;
@@ -28,7 +28,7 @@
    logic        push_busy;
    logic        status_busy;
    logic [2:0]  drops_waiting_q;
-@@ -203,6 +205,13 @@
+@@ -221,6 +223,13 @@
      .q    (refine_hclk)
    );
  
@@ -42,7 +42,7 @@
    // counters
    kpr_counter_sync u_keypoint_counter (
      .clk       (clk),
-@@ -239,10 +248,10 @@
+@@ -257,10 +266,10 @@
  
    always_comb begin
      case (word)

@@ -327,6 +327,7 @@ module dundalk_kpr #(
     .hrdata      (hrdata),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .tile_error  (tile_error),
     .refine      (refine),

@@ -13,6 +13,7 @@ module kpr_ahb (
   output logic [31:0] hrdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        tile_error,
   input  logic        refine,
@@ -50,6 +51,9 @@ module kpr_ahb (
   logic [15:0] contrast_next;
   logic [15:0] edge_next;
   logic        tile_error_toggle_q;
+  logic        tile_error_pending_q;
+  logic        tile_error_taken;
+  logic        tile_error_send;
   logic        tile_error_hclk;
   logic        tile_error_seen_q;
   logic        tile_error_q;
@@ -74,9 +78,9 @@ module kpr_ahb (
     .q    (core_rst_hclk_n)
   );
 
-  // scan_en holds the synchronized core reset off during shift, because the
-  // synchronizer that drives it is itself on the hclk chain
-  assign core_view_rst_n = core_rst_hclk_n | scan_en;
+  // in test mode the crossing flops take their reset from rst_n, as the core
+  // does, because the synchronizer that drives it is itself a scan flop
+  assign core_view_rst_n = test_mode ? rst_n : core_rst_hclk_n;
   assign crossing_rst_n = hresetn & core_view_rst_n;
 
   // address phase
@@ -160,11 +164,25 @@ module kpr_ahb (
   );
 
   // tile error toggle
+  // a new toggle waits until hclk has taken the last one, and errors that
+  // arrive meanwhile are held in one pending flag, because two toggles
+  // between hclk samples would cancel
+  kpr_sync u_tile_error_ack_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tile_error_seen_q),
+    .q    (tile_error_taken)
+  );
+
+  assign tile_error_send = (tile_error_toggle_q == tile_error_taken) & (tile_error_pending_q | tile_error);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_error_toggle_q <= 1'b0;
+      tile_error_pending_q <= 1'b0;
     end else begin
-      tile_error_toggle_q <= tile_error_toggle_q ^ tile_error;
+      tile_error_toggle_q <= tile_error_toggle_q ^ tile_error_send;
+      tile_error_pending_q <= (tile_error_pending_q | tile_error) & ~tile_error_send;
     end
   end
 

@@ -27,7 +27,7 @@ reason = "rst_n is asynchronous and enters a two-flop synchronizer on clk withou
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the core reset synchronizer, so the tester drives the core reset directly from rst_n, timed against clk"
+reason = "test_mode bypasses the core reset synchronizer and the AHB side's view of it, so the tester drives the core reset and the resets of the crossing flops in hclk directly from rst_n, timed against clk"
 
 [[crossing]]
 scheme = "reset"
@@ -41,7 +41,7 @@ reason = "the internal core reset clears the AHB side's reset synchronizer at on
 scheme = "synchroniser"
 from = ["u_ahb.tile_error_toggle_q"]
 to = ["u_ahb.u_tile_error_sync.stage1_q"]
-reason = "the tile error is a toggle, so every change is one event, and hclk detects the edge after two flops"
+reason = "the tile error is a toggle that changes again only after hclk has taken the last change and its flag has returned to clk, so every change is one event, and hclk detects it after two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,6 +62,12 @@ to = ["u_ahb.u_push.u_acknowledge_sync.stage1_q"]
 reason = "acknowledge of the four-phase threshold push, held until the request is seen low"
 
 # hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.tile_error_seen_q"]
+to = ["u_ahb.u_tile_error_ack_sync.stage1_q"]
+reason = "return of the tile error toggle as hclk has taken it, a level that holds until the next toggle"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_push.request_q"]
