@@ -21,7 +21,7 @@ check: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
 # continuous integration: sources, bench and mutants, then the flow through placement with its own checks
-ci: workdir-selftest
+ci: workdir-selftest test-resets-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) a1-sources kit-update
 	@mkdir -p build/ci_a1
@@ -118,6 +118,8 @@ signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(BUILD_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) test-resets-selftest || status=1; \
+	python3 scripts/check_test_resets.py $(BUILD_DIR)/final.v || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_chains.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/chains.txt || status=1; \
 	$(MAKE) spares-selftest || status=1; \
@@ -198,6 +200,24 @@ overview: $(BUILD_DIR)/final.gds
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# asynchronous resets in test mode
+# the check must pass a flop whose reset mux takes rst_n in test mode and refuse the same flop reset from a flop
+.PHONY: test-resets test-resets-selftest
+TEST_RESETS := python3 scripts/check_test_resets.py
+TEST_RESETS_CASES := tests/cases/test_resets
+TEST_RESETS_SELFTEST := build/test_resets_selftest
+
+test-resets: test-resets-selftest $(BUILD_DIR)/final.v
+	$(TEST_RESETS) $(BUILD_DIR)/final.v
+
+test-resets-selftest:
+	mkdir -p $(TEST_RESETS_SELFTEST)
+	$(TEST_RESETS) $(TEST_RESETS_CASES)/good.v > $(TEST_RESETS_SELFTEST)/good.log
+	if $(TEST_RESETS) $(TEST_RESETS_CASES)/bad.v > $(TEST_RESETS_SELFTEST)/bad.log; then \
+	    echo "error: the check accepts a reset taken from a flop in test mode"; exit 1; fi
+	grep -F "error: data_q/RESET_B is asserted with rst_n and hresetn at 1" $(TEST_RESETS_SELFTEST)/bad.log
+	test "$$(grep -c '^error:' $(TEST_RESETS_SELFTEST)/bad.log)" = 1
 
 # spare cells
 # the check must pass on two small groups and reject a spare moved against its start, an input left untied and a
@@ -423,6 +443,7 @@ signoff-eco: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(ECO_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(ECO_DIR)/final.v || status=1; \
+	python3 scripts/check_test_resets.py $(ECO_DIR)/final.v || status=1; \
 	$(SPARE_CHECK) $(ECO_DIR)/final.odb --frozen $(BUILD_DIR)/final.odb --chains $(BUILD_DIR)/chains.txt || status=1; \
 	$(call check_workdir,$(ECO_DIR)/eco_workdir.txt) || status=1; \
 	exit $$status
@@ -475,6 +496,7 @@ signoff-a1: $(A1_DIR)/final.odb
 	signoff run signoff/$(DESIGN)_a1.toml --out build/signoff/$(DESIGN)_a1 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/scan_sim.py $(A1_DIR)/final.v $(BUILD_DIR)/chains.txt || status=1; \
 	python3 scripts/xcheck.py $(A1_DIR)/final.v || status=1; \
+	python3 scripts/check_test_resets.py $(A1_DIR)/final.v || status=1; \
 	$(call check_workdir,$(A1_DIR)/route_workdir.txt) || status=1; \
 	$(call check_workdir,$(A1_DIR)/final_workdir.txt) || status=1; \
 	exit $$status
