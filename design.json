@@ -65,6 +65,7 @@
       "+test=drops",
       "+test=backpressure",
       "+test=tiles",
+      "+test=tile_errors",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=resets +seed=1",

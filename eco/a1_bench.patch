@@ -26,7 +26,7 @@
  
    localparam int OUTCOME_KEYPOINT = 0;
    localparam int OUTCOME_OUT_OF_RANGE = 6;
-@@ -129,6 +139,11 @@
+@@ -131,6 +141,11 @@
    realtime     clk_edge_time;
    realtime     hclk_edge_time;
    realtime     bus_reset_fall_time;
@@ -38,7 +38,7 @@
  
    // case files
    string       case_name [0:CASE_SLOTS-1];
-@@ -185,6 +200,9 @@
+@@ -187,6 +202,9 @@
    logic [63:0] kp_data_seen;
    int          kp_first_cycle;
    int          last_kp_valid_cycle;
@@ -48,7 +48,7 @@
  
    // expected keypoints
    logic [63:0] pool_word [0:POOL_MAX-1];
-@@ -209,6 +227,7 @@
+@@ -211,6 +229,7 @@
    logic [31:0] transfer_rdata [0:TRANSFERS_MAX-1];
    logic        transfer_error [0:TRANSFERS_MAX-1];
    int          transfer_stalls [0:TRANSFERS_MAX-1];
@@ -56,7 +56,7 @@
    logic        ahb_aborted;
  
    // failure and pass
-@@ -282,6 +301,21 @@
+@@ -288,6 +307,21 @@
  
    always @(posedge hclk) begin
      hclk_edge_time = $realtime;
@@ -78,7 +78,7 @@
    end
  
    task automatic tick();
-@@ -424,6 +458,8 @@
+@@ -430,6 +464,8 @@
        #(DRIVE_NS);
        taken = kp_valid_seen && kp_ready;
        if (taken) begin
@@ -87,7 +87,7 @@
          keypoint_taken(kp_data_seen, kp_first_cycle);
        end else if (kp_valid_seen && monitors_on && !core_reset_window) begin
          if (!kp_valid) begin
-@@ -437,7 +473,10 @@
+@@ -443,7 +479,10 @@
        end
        kp_valid_seen = kp_valid === 1'b1 && ports_live;
        kp_data_seen = kp_data;
@@ -99,7 +99,7 @@
          kp_ready = 0;
        end else begin
          kp_ready = random_below(100) >= kp_stall_percent;
-@@ -796,6 +835,7 @@
+@@ -802,6 +841,7 @@
      transfer_rdata[transfer_count] = 0;
      transfer_error[transfer_count] = 0;
      transfer_stalls[transfer_count] = 0;
@@ -107,7 +107,7 @@
      transfer_count = transfer_count + 1;
    endtask
  
-@@ -822,6 +862,9 @@
+@@ -828,6 +868,9 @@
            if (hresp) begin
              transfer_error[data_index] = 1;
            end
@@ -117,7 +117,7 @@
            if (!hreadyout) begin
              transfer_stalls[data_index] = transfer_stalls[data_index] + 1;
            end
-@@ -854,6 +897,7 @@
+@@ -860,6 +903,7 @@
          ahb_sync();
          if (ready_now) begin
            if (address_index < transfer_count) begin
@@ -125,7 +125,7 @@
              data_index = address_index;
              address_index = address_index + 1;
            end else begin
-@@ -866,6 +910,70 @@
+@@ -872,6 +916,70 @@
      ahb_idle();
    endtask
  
@@ -196,7 +196,7 @@
    task automatic ahb_expect_okay(input int index, input string what);
      if (!ahb_aborted && (transfer_error[index] || transfer_stalls[index] != 0)) begin
        fail($sformatf("%s: expected a zero-wait OKAY response (hresp %b, %0d wait states)", what, transfer_error[index], transfer_stalls[index]));
-@@ -1277,6 +1385,119 @@
+@@ -1283,6 +1391,119 @@
      end
    endtask
  
@@ -316,7 +316,7 @@
    // keypoint back-pressure
  
    task automatic test_backpressure();
-@@ -1307,18 +1528,60 @@
+@@ -1313,18 +1534,60 @@
      if (!kp_valid) begin
        fail("backpressure: no keypoint offered");
      end
@@ -380,7 +380,7 @@
      // mixed outcomes under heavy stalls
      kp_stall_percent = 85;
      cand_gap_percent = 10;
-@@ -1597,6 +1860,24 @@
+@@ -1722,6 +1985,24 @@
      queue_range(0, 0, 16, 1);
      wait_done(batch_timeout(), "after a reset in test mode");
      wait_tile_ready(400);
@@ -405,7 +405,7 @@
    endtask
  
    // AHB reset
-@@ -1604,6 +1885,8 @@
+@@ -1729,6 +2010,8 @@
    task automatic test_ahb_reset();
      int push_bus_cycles;
      int offset;
@@ -414,7 +414,7 @@
      logic [15:0] contrast_old;
      logic [15:0] contrast_new;
      logic [15:0] contrast_check;
-@@ -1650,6 +1933,8 @@
+@@ -1775,6 +2058,8 @@
      ahb_add(1, 1, TRANS_NONSEQ, REG_CONTRAST, SIZE_WORD, {16'd0, contrast_check}, 0);
      ahb_add(1, 0, TRANS_NONSEQ, REG_CONTRAST, SIZE_WORD, 0, 0);
      ahb_add(1, 0, TRANS_NONSEQ, REG_EDGE, SIZE_WORD, 0, 0);
@@ -423,7 +423,7 @@
      ahb_run();
      ahb_expect_okay(0, "first write after hresetn");
      if (transfer_rdata[2] !== {16'd0, EDGE_RESET}) begin
-@@ -1681,6 +1966,8 @@
+@@ -1806,6 +2091,8 @@
          ahb_begin();
          ahb_add(1, 0, TRANS_NONSEQ, REG_CONTRAST, SIZE_WORD, 0, 0);
          ahb_add(1, 0, TRANS_NONSEQ, REG_ID, SIZE_WORD, 0, 0);
@@ -432,7 +432,7 @@
          ahb_run();
          ahb_expect_okay(0, "first read after hresetn");
          if (transfer_rdata[0] !== {16'd0, CONTRAST_RESET} || transfer_rdata[1] !== ID_VALUE) begin
-@@ -1707,12 +1994,39 @@
+@@ -1832,12 +2119,39 @@
      queue_range(0, 0, 1, 1);
      wait_done(batch_timeout(), "ahb_reset end of tile");
      wait_tile_ready(400);
@@ -472,7 +472,7 @@
      int fall_cycle;
      int busy;
      logic [15:0] contrast_first;
-@@ -1749,6 +2063,8 @@
+@@ -1874,6 +2188,8 @@
            ahb_add(1, 1, TRANS_NONSEQ, REG_EDGE, SIZE_WORD, {16'd0, case_edge(0)}, 0);
            ahb_add(1, 0, TRANS_NONSEQ, REG_CONTRAST, SIZE_WORD, 0, 0);
            ahb_add(1, 0, TRANS_NONSEQ, REG_ID, SIZE_WORD, 0, 0);
@@ -481,7 +481,7 @@
            ahb_run();
            ahb_expect_okay(0, "first write after hresetn");
            if (transfer_rdata[2] !== {16'd0, contrast_first} || transfer_rdata[3] !== ID_VALUE) begin
-@@ -1774,6 +2090,32 @@
+@@ -1899,6 +2215,32 @@
        wait_done(batch_timeout(), $sformatf("resets round %0d", round));
        wait_tile_ready(400);
      end
@@ -514,7 +514,7 @@
    endtask
  
    // AHB-Lite slave
-@@ -1995,6 +2337,13 @@
+@@ -2122,6 +2464,13 @@
      clk_edge_time = 0;
      hclk_edge_time = 0;
      bus_reset_fall_time = -1;
@@ -528,7 +528,7 @@
      clk = 0;
      hclk = 0;
      rst_n = 1;
-@@ -2030,6 +2379,8 @@
+@@ -2157,6 +2506,8 @@
      cand_flush = 0;
      kp_stall_percent = 0;
      kp_hold_low = 0;
