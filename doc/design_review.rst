@@ -8,7 +8,8 @@ O5 ordinary operation. Rows R1 to R3 cover three further cases of the reset and 
 strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 come from the review of the clock plan
 of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan chains, and row C8
 from its release run. Rows S1 to S15 come from the review of the spare-cell plan of revision A0 and the
-metal-only ECO plan of revision A1 (release 1.2). Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
+metal-only ECO plan of revision A1 (release 1.2). Rows X1 and X2 are two faults of the AHB side's crossings that
+release 1.3 mends, and rows X3 to X6 come from the review of that mend. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
 medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
@@ -331,3 +332,46 @@ medium for a budget or goal that fails without a change of plan, and low for a r
      - The specification states that the spares are the one exception, kept so that a fix can be made on Metal1 to
        Metal3 alone.
      - the plan
+   * - X1
+     - Two one-beat short tiles taken on consecutive ``clk`` edges flip the tile error toggle twice between two
+       ``hclk`` samples, so ``hclk`` sees no change and STATUS[0] stays 0. At 60 MHz this lost 17 of 40 pairs at
+       random phases, and at 25 MHz pairs up to four ``clk`` cycles apart were lost.
+     - high
+     - The toggle changes again only after the ``hclk`` side's taken flag has returned to ``clk`` through two
+       flops, and errors in between wait in one pending flag. The other crossings from ``clk`` to ``hclk`` carry
+       levels or a Gray count, not events.
+     - ``+test=tile_errors`` (pairs at each ``clk`` edge of an ``hclk`` period at 60 and 25 MHz), crossings in the
+       sign-off
+   * - X2
+     - In scan capture (``test_mode`` 1, ``scan_en`` 0) the asynchronous resets of the AHB side's crossing flops
+       come from ``u_ahb.u_core_reset_sync.stage2_q``, a scan flop that changes at the capture edge.
+     - medium
+     - With ``test_mode`` at 1 these resets come from ``rst_n``, as the core reset does.
+     - ``scripts/check_test_resets.py`` on every level's netlist, the scan shift simulation
+   * - X3
+     - Release 1.3 mends the RTL of A0, so a part made with the masks of release 1.2 keeps both faults, and its ID
+       reads as that of release 1.3.
+     - medium
+     - The integration notes state that release 1.3 replaces every mask of A0 and A1. The ID is not changed,
+       because the release changes no other function.
+     - the integration notes
+   * - X4
+     - A tile error that is pending as ``hresetn`` asserts is sent after the release and sets STATUS[0], although
+       the error came before the reset.
+     - low
+     - The interface specification states the window before ``hresetn`` falls in which an error may be lost or
+       may set STATUS[0] after the release.
+     - the interface specification
+   * - X5
+     - The documents gave no time from a tile error to STATUS[0], and called close errors "one report", although
+       a clear between two close errors is followed by a second report.
+     - low
+     - The interface specification gives the bounds (4 ``hclk`` cycles plus 1 ``clk`` cycle when no error is in
+       flight, 8 plus 5 in every case) and the second report.
+     - ``+test=tile_errors``
+   * - X6
+     - Neither document said that ``rst_n`` and ``hresetn`` must be held at 1 during scan shift, which chain 7 now
+       needs as chains 0 to 6 did.
+     - low
+     - The interface specification states it under Resets.
+     - the scan shift simulation, which holds both at 1

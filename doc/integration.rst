@@ -46,7 +46,7 @@ Clock       Functional                 Relation
 ``hclk``    60 MHz                     AHB-Lite fabric clock, asynchronous to ``clk``
 ==========  =========================  ===========================================================
 
-The block needs no phase or frequency relation between the two clocks, because every crossing is synchronized inside it.
+The block needs no phase relation between the two clocks, because every crossing is synchronized inside it.
 Each clock is buffered by the block's own tree, and the timing models give its minimum and maximum insertion delay for
 the chip's clock tree (see Timing models). The chip's constraints treat ``clk`` and ``hclk`` as asynchronous. In scan
 shift both clocks run at 25 MHz, with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 6 shift on ``clk`` and chain 7 on
@@ -66,8 +66,9 @@ The SoC must keep these rules:
 * ``hresetn`` may be asserted at any time and must be released synchronously to ``hclk``. It must stay low for at
   least 4 ``hclk`` cycles and at least 8 ``clk`` cycles.
 * Both clocks run during either reset.
-* ``test_mode`` is 0 in functional operation. With ``test_mode`` at 1, ``rst_n`` resets the core directly and
-  asynchronously.
+* ``test_mode`` is 0 in functional operation. With ``test_mode`` at 1, ``rst_n`` resets the core and the AHB
+  side's crossing flops directly and asynchronously, so in scan capture every asynchronous reset is held from a
+  port (``rst_n`` or ``hresetn``).
 
 After a core reset the tile must be sent again from its first beat, and candidates are accepted only once
 ``cand_ready`` rises, after the thresholds have been pushed to the core. If the pyramid block sends the rest of a

@@ -87,7 +87,7 @@ Ports
      - in
      - 1
      -
-     - AHB-Lite clock, 60 MHz, asynchronous to ``clk``
+     - AHB-Lite clock, 60 MHz, asynchronous to ``clk``, at most four times the frequency of ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -170,8 +170,8 @@ A transfer takes place at a rising ``clk`` edge at which valid and ready are bot
 data stable until the transfer. No ready of the block depends on the valid of its own port.
 
 * ``tile_ready`` is 1 in LOAD and 0 in REFINE and during the core reset. It never depends on the candidate port.
-* ``cand_ready`` is 1 when the 16-entry queue can take a word, the core holds thresholds from a push received
-  since its reset, and the core is out of reset.
+* ``cand_ready`` is 1 in a cycle that begins with fewer than 16 words queued, when the core holds thresholds from a
+  push received since its reset and the core is out of reset.
 * ``kp_valid`` is 1 while the output FIFO holds a keypoint. Once it is 1, it stays 1 with ``kp_data`` unchanged
   until the transfer. The only exception is a core reset, which clears the FIFO.
 
@@ -211,7 +211,9 @@ Bits       Field            Meaning
 
 The candidates of every tile must end with a word that has ``last`` set, which is a flag-only word if the tile
 has no candidates. The block stays in REFINE until that word has been issued or removed. A candidate with x or y
-outside 1 to 62 or s outside 1 to 3 is dropped without a solve. A flag-only word is removed without effect.
+outside 1 to 62 or s outside 1 to 3 is dropped without a solve. A flag-only word is removed without effect. A
+flag-only or out-of-range head is removed in every issue cycle in REFINE until issue stops, whether or not the slot
+is free or a credit is free.
 
 Keypoint port
 -------------
@@ -257,9 +259,15 @@ cycle ``c(28r + 28 + TEST_LATENCY)``, and one dropped at a decision is dropped a
 
 While the queue holds candidates in REFINE and credits are free, an iteration (a relocation or a new candidate)
 is issued in every issue cycle, once every four cycles. A candidate holds one of twelve output credits from its
-first issue until its keypoint has been transferred or it is dropped. With ``kp_ready`` held at 0, issue stops
-once twelve credits are held, the candidates in the ring still finish into the FIFO, and no keypoint is lost or
-duplicated.
+first issue until its keypoint has been transferred or it is dropped. The credit of a candidate dropped at its
+decision is free from ``c(28r + 29)``, of one dropped by the tests from ``c(28r + 29 + TEST_LATENCY)``, and of a
+keypoint transferred at edge T from the cycle that begins at the edge after T. With ``kp_ready`` held at 0, issue
+stops once twelve credits are held, the candidates in the ring still finish into the FIFO, and no keypoint is lost
+or duplicated.
+
+``tile_ready`` is 1 again from cycle X + 2 when the last-of-tile word is removed in issue cycle X with nothing in
+flight, and otherwise from ``c(28r + 30)`` after a decision drop, or ``c(28r + 30 + TEST_LATENCY)`` after the test
+result, of the last of the tile's candidates still in flight.
 
 Threshold updates
 -----------------
@@ -270,10 +278,14 @@ a push starts at the next ``hclk`` edge, which loads the hold register with both
 at the edge after that (W + 2). The core loads both fields at the third or fourth ``clk`` edge after the request
 rises, because of the synchronizer. A keypoint test that starts in a cycle beginning at or after that edge uses
 the new pair, and an earlier one uses the previous pair. A write during a push is carried by a further push that
-starts when the handshake of the current one has completed.
+starts when the handshake of the current one has completed. A push that waits starts at most 9 ``hclk`` cycles plus
+8 ``clk`` cycles after the start of the push in progress. A write whose data phase ends at the edge at which a push
+starts may or may not be carried by that push, and is carried by the next.
 
-STATUS[2] reads 1 from the first read after the write until the core has loaded the pair and the request has
-fallen. Software that needs the new thresholds in force waits for STATUS[2] to read 0.
+STATUS[2] reads 1 from the read whose address phase ends at the end of the write's data phase, and 0 from the fifth
+``hclk`` edge after the core loads the pair when no further push is requested. It also reads 1 while the core is in
+reset and until the push after it completes. Software that needs the new thresholds in force waits for STATUS[2] to
+read 0.
 
 
 Registers
@@ -312,7 +324,8 @@ Registers are 32-bit words at ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are 
      - see fields
      - [0] tile error, sticky, written 1 clears it, reset 0 by either reset.
        [1] block in REFINE.
-       [2] threshold push requested or in progress, 1 after ``hresetn`` until the first push completes.
+       [2] threshold push requested or in progress (see Threshold updates), 1 after ``hresetn`` until the first
+       push completes.
        [3] core in reset.
        [4] A1: keypoint offered (``kp_valid``). A0: reads 0.
    * - ``0x010``
@@ -329,8 +342,19 @@ Registers are 32-bit words at ``haddr[11:2]``. ``haddr[1:0]`` and ``hsize`` are 
        range), modulo 65,536
 
 STATUS bits 1 and 3 and the two counters are taken from the core domain through synchronizers. A read returns the
-core's state of at most four ``hclk`` cycles earlier. An AHB reset clears STATUS[0] but not the counters. While
-STATUS[3] is 1, STATUS[0] and the counters read 0.
+core's state of at most four ``hclk`` cycles before the edge that ends its address phase. The core's count of DROPS
+includes a drop from the fifth rising ``clk`` edge after the edge at which it is dropped (for a removal, the end of
+its issue cycle) at the latest. An AHB reset clears STATUS[0] but not the counters. While STATUS[3] is 1, STATUS[0]
+and the counters read 0.
+
+Every tile error sets STATUS[0], however close together the errors come. Let T be the rising ``clk`` edge at which
+the beat that shows the error is transferred (an early ``tile_last``, or beat 5,120 without it). A read whose
+address phase ends 8 ``hclk`` cycles plus 5 ``clk`` cycles after T, or later, returns 1 until the bit is cleared.
+When no tile error came in the 8 ``hclk`` cycles plus 8 ``clk`` cycles before T, this holds from 4 ``hclk`` cycles
+plus 1 ``clk`` cycle after T. Errors that come while an earlier one is on its way to ``hclk`` set the bit once more
+when they arrive, so a clear in between is followed by a second report. A read returns STATUS[0] as it is after the
+edge that ends its address phase. A tile error that occurs while ``hresetn`` is low, or in the 8 ``hclk`` cycles
+plus 5 ``clk`` cycles before it falls, may be lost or may set STATUS[0] after the release.
 
 In A0, KEYPOINTS counts a keypoint when it is written to the output FIFO, so it runs ahead of the keypoint port
 while ``kp_ready`` is 0. In A1 it counts a transfer (``kp_valid`` and ``kp_ready`` both 1 at a rising ``clk``
@@ -355,6 +379,7 @@ AHB-Lite responses
 * Every other offset gets a two-cycle ERROR (``hresp`` 1 with ``hreadyout`` 0, then ``hresp`` 1 with
   ``hreadyout`` 1), and a write to it changes nothing.
 * ``hrdata`` is valid in the data phase of a taken read. In other cycles it is not defined.
+* Outside an ERROR response the slave drives ``hreadyout`` 1 and ``hresp`` 0.
 * During ``hresetn`` the slave drives ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0, and takes no transfer.
 
 
@@ -378,12 +403,15 @@ Resets
      - No AHB transfer is taken. The registers return to their reset values. The core ports keep working, with the
        thresholds in force until the push of the reset values after the release.
 
-Both clocks must run during either reset, and ``test_mode`` must be 0 for the synchronized behavior.
+Both clocks must run during either reset, and ``test_mode`` must be 0 for the synchronized behavior. With
+``test_mode`` at 1, ``rst_n`` resets the core and the AHB side's crossing flops directly, and both resets are held at
+1 during scan shift.
 
 After the release of ``rst_n`` the tile port accepts a beat in the cycle that begins at E3. ``cand_ready`` rises
-once the first threshold push after the release has completed, no later than 8 ``hclk`` cycles and 5 ``clk``
-cycles after E2. The SoC waits for ``cand_ready`` and does not count cycles. After the release of ``hresetn`` the
-slave takes a transfer whose address phase is in the first ``hclk`` cycle.
+once the first threshold push after the release has completed, no later than 8 ``hclk`` cycles plus 5 ``clk``
+cycles after E2, or after the release of ``hresetn`` if ``hresetn`` is low after E2. The SoC waits for
+``cand_ready`` and does not count cycles. After the release of ``hresetn`` the slave takes a transfer whose
+address phase is in the first ``hclk`` cycle.
 
 A core reset alone clears the queue, the ring, the output FIFO and the tile state, and the tile must be loaded
 again. The AHB registers keep their values and are pushed again. An AHB reset alone leaves the core running.
@@ -427,13 +455,15 @@ Requests that meet
      - It is not taken (``hreadyout`` 1, ``hresp`` 0).
    * - an AHB access during the core reset
      - It is taken normally. Writes to CONTRAST or EDGE are pushed once the core is out of reset.
-   * - a read of STATUS, KEYPOINTS or DROPS in the ``hclk`` cycle in which the core reset asserts
-     - Each bit returns its value before the reset or its cleared value.
+   * - a read of STATUS, KEYPOINTS or DROPS as the core reset asserts
+     - The read whose address phase ends at the first ``hclk`` edge after the core reset asserts returns, bit by
+       bit, the value before the reset or the cleared value. Earlier reads return the values before it, later ones
+       the cleared values.
    * - a read of KEYPOINTS (A1) in the ``hclk`` cycle in which a transfer is counted
      - It returns the count before or after the transfer, never another value.
    * - a read of STATUS[4] (A1) while ``kp_valid`` changes
      - It returns the old or the new value, as given under Registers.
-   * - a write of 1 to STATUS[0] in the cycle in which a new tile error arrives
+   * - a write of 1 to STATUS[0] whose data phase ends at the edge at which a new tile error sets the bit
      - The bit stays set.
    * - a read right after a write to the same register
      - It returns the written value.

@@ -253,8 +253,9 @@ When ``det'`` is zero the solver uses ``u = 65536`` and ``p = 0``, and the resul
     v_i = w_i if det' < 0 else -w_i
     o_i = v_i >> S if S >= 0 else v_i << -S,  saturated to [-32768, 32767]
 
-Because ``r1`` is close to 2\ :sup:`33` / u, ``o_i`` equals ``-128 * n_i / det'``, which is the offset
-``-H^-1 (g / 2)`` in units of 1/256, since ``g`` is twice the gradient.
+Because ``r1`` is close to 2\ :sup:`33` / u, ``o_i`` approximates ``-128 * n_i / det'``, the offset
+``-H^-1 (g / 2)`` in units of 1/256, since ``g`` is twice the gradient. The cofactors are truncated by k bits, so
+the scaling costs accuracy when the Hessian is nearly singular.
 
 Decision
 --------
@@ -387,10 +388,10 @@ Output credits
 
 A candidate holds its credit from its first issue until its keypoint leaves the FIFO. While ``kp_ready`` is high the
 FIFO drains one keypoint per cycle and receives at most one every four cycles. A finished candidate then keeps its
-credit for at most ``TEST_LATENCY + 3`` cycles after its decision (nine at most), since the credit is returned in
-the cycle after the transfer. Decisions come at most once every four cycles, so at most three finished candidates
-hold credits at once. With seven slot holders this is ten credits, and twelve leave two to spare, so credits
-never limit the rate while ``kp_ready`` is high. With ``kp_ready`` low, issue stops when the twelfth credit is
+credit for at most ``TEST_LATENCY + 3`` cycles after its decision (seven), in cycles c28 to c34, since the credit is
+returned in the cycle after the transfer. Decisions come at most once every four cycles, so at most two finished
+candidates hold credits at once. With seven slot holders this is nine credits, and twelve leave three to spare, so
+credits never limit the rate while ``kp_ready`` is high. With ``kp_ready`` low, issue stops when the twelfth credit is
 taken, and the candidates already in slots still finish into the FIFO.
 
 
@@ -595,8 +596,8 @@ Core reset
 
 ``rst_n`` is sampled by a two-flop synchronizer on ``clk`` that has no asynchronous clear, so the internal core
 reset asserts and releases on ``clk`` edges, two edges after ``rst_n`` changes. No port output can therefore change
-between clock edges. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts directly. The core
-flops use the internal reset as their asynchronous reset.
+between clock edges. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts directly, on the core
+and on the AHB side's crossing flops. The core flops use the internal reset as their asynchronous reset.
 
 A core reset alone clears the queue, the issue ring, the credits, the output FIFO, the test pipeline, the phase
 (back to LOAD with a beat count of 0), the core threshold registers and their valid flag, and the keypoint and drop
@@ -658,6 +659,9 @@ Clock-domain crossings
    * - tile error
      - ``clk`` to ``hclk``
      - toggle through two flops, edge detected in ``hclk``
+   * - tile error taken
+     - ``hclk`` to ``clk``
+     - level through two flops, which releases the next toggle
    * - REFINE phase
      - ``clk`` to ``hclk``
      - level through two flops
@@ -667,6 +671,13 @@ Clock-domain crossings
    * - keypoint offered (A1 only)
      - ``clk`` to ``hclk``
      - level through two spare flops (STATUS[4])
+
+The tile error toggle changes only when the taken flag that returns from ``hclk`` equals it, so ``hclk`` sees every
+change. An error that arrives while a change is in flight sets a pending flag, and the pending errors send one
+toggle once the flag returns. The first error of a group therefore sets STATUS[0] and the errors that follow it set
+the bit once more, and none is lost at any ratio of the clocks. Only ``hresetn``, which clears STATUS[0] but not the
+receiver, can take an error that is in flight as it asserts. The clock side of the crossing and the receiver follow
+the core reset.
 
 A Gray-coded count must change by at most one in a ``clk`` cycle. Up to three drops can occur in one cycle (an
 out-of-range removal, a decision drop and a test drop), so the surplus is held and counted in later cycles.
@@ -973,15 +984,19 @@ A tie cell for each pin would take 72,800 um\ :sup:`2`, 1.6% of the L (run r31).
 Register banks that load under an enable (bank slices, landing and neighborhood registers, queue and FIFO
 entries, solver stages, threshold and hold registers) are clocked through ``kpr_clock_gate``, which contains
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gated clock therefore runs during shift. With
-``test_mode`` at 1 the core reset synchronizer is bypassed, so ``rst_n`` controls the core reset directly.
+``test_mode`` at 1 the core reset synchronizer is bypassed, so ``rst_n`` controls the core reset directly, and it
+also resets the AHB side's crossing flops in place of the synchronized core reset, which comes from a scan flop.
+Every asynchronous reset is then held from a port in scan capture as in shift. ``scripts/check_test_resets.py``
+simulates each level's netlist with ``test_mode`` at 1 on 4,096 random states of the flops and macros, and fails
+if a reset or set pin is asserted while ``rst_n`` and ``hresetn`` are 1, or if a pin that follows one of them is
+not asserted in every state while it is 0.
 
 
 Spare cells
 ===========
 
-Revision A0 (release 1.2) places spare cells in the base layers, so that a fix found after tape-out can be made in
-the metal layers alone (revision A1). The spares come from the flow and not from the RTL, so the RTL and the
-testbench of release 1.1 are unchanged. The stage ``5_spares.odb`` places them after global placement with
+Revision A0 places spare cells in the base layers, so that a fix found after tape-out can be made in the metal
+layers alone (revision A1). The spares come from the flow and not from the RTL. The stage ``5_spares.odb`` places them after global placement with
 ``flow/spares.py``, from the plan in ``flow/spare_plan.tcl``, which ``scripts/check_spares.py`` also reads.
 
 The requirements ask that every cell serve the function. The spares are the one exception. They are kept so that
@@ -1191,8 +1206,7 @@ measures the slack actually lost.
 Metal-only revision
 ===================
 
-Revision A1 is made from the base of release 1.2 (revision A0) by changing Metal1 to Metal3 and Via1 to Via2
-alone. Every other mask of A0 is reused, so A1 costs the chip five reticles. The change uses only the spare cells
+Revision A1 is made from revision A0 by changing Metal1 to Metal3 and Via1 to Via2 alone. Every other mask of A0 is reused, so A1 costs the chip five reticles. The change uses only the spare cells
 that A0 carries (see "Spare cells"), and no cell is added, removed or moved.
 
 Start
@@ -1328,6 +1342,9 @@ Every run ends with ``BENCH PASS`` as its last line or prints ``BENCH FAIL``.
    * - ``+test=tiles``
      - short and long tiles each followed by a correct tile, a flag-only tile, the next tile's candidates queued
        while the last candidate relocates, a full queue during LOAD while the tile completes
+   * - ``+test=tile_errors``
+     - two one-beat short tiles on consecutive ``clk`` edges, at each ``clk`` edge of an ``hclk`` period, with
+       ``hclk`` at 60 and at 25 MHz, each pair followed by a read of STATUS[0] and a clear
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and in each ``clk`` cycle of a push, at minimum length, first access after
        the release
@@ -1363,9 +1380,9 @@ reaches them.
 Revision A1
 -----------
 
-The testbench of A1 is the locked testbench with the patch ``eco/a1_bench.patch``, which ``make a1-sources``
-applies to the copy under ``build/a1/``. It keeps every check and every run of the locked testbench, and
-``design_a1.json`` lists the same eleven runs. The values that A1 defines anew replace A0's: ID reads
+The testbench of A1 is A0's testbench with the patch ``eco/a1_bench.patch``, which ``make a1-sources`` applies to
+the copy under ``build/a1/``. It keeps every check and every run of A0's testbench, and ``design_a1.json`` lists
+the same twelve runs. The values that A1 defines anew replace A0's: ID reads
 ``0x4B505232``, and KEYPOINTS reads 0 while ``kp_ready`` is held low.
 
 Two rules are applied to every read of KEYPOINTS and STATUS in every run, as its data phase ends. Let A be the
@@ -1409,13 +1426,13 @@ The directed checks of A1 are placed in these runs:
        from the first ``hclk`` cycle after ``hresetn`` until after the release of ``rst_n`` (every read 0 in bit 4
        and in KEYPOINTS, STATUS[3] seen at 1, and then 0)
      - ``+test=resets +seed=1``, ``+test=resets +seed=3``
-   * - STATUS and KEYPOINTS added to the first reads after each AHB reset of the locked runs
+   * - STATUS and KEYPOINTS added to the first reads after each AHB reset of A0's runs
      - ``+test=ahb_reset``, ``+test=resets``
    * - ID ``0x4B505232`` in every check of ID
      - ``+test=ahb``, ``+test=ahb_reset``, ``+test=resets``
 
 The patched testbench must fail on A0's RTL. Run on A0's RTL, it stops at the ID in ``+test=ahb``,
 ``+test=ahb_reset`` and ``+test=resets``, at KEYPOINTS with ``kp_ready`` held low in ``+test=backpressure``, and at
-STATUS[4] in ``+test=core_reset``. The other five runs pass on A0.
+STATUS[4] in ``+test=core_reset``. The other six runs pass on A0.
 
 Of A1's mutant draw, only the first two mutants of the table above survive the patched testbench.
