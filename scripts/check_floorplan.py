@@ -263,17 +263,18 @@ result("every flop a scan flop", not plain and flops, f"{len(flops)} flops, {len
 scan_enable = block.findBTerm(setting("scan_enable_port")).getNet()
 
 
-def driven_from_port(net, port_net, depth=0):
-    if net == port_net:
-        return True
-    if net is None or depth > 40:
-        return False
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            master = iterm.getInst().getMaster().getName()
-            if not master.startswith("sg13g2_buf"):
-                return False
-            return driven_from_port(iterm.getInst().findITerm("A").getNet(), port_net, depth + 1)
+# the placer's buffer tree on scan_en is over 40 buffers deep, so the trace keeps a set of the nets seen instead of
+# a depth limit
+def driven_from_port(net, port_net):
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        if net == port_net:
+            return True
+        seen.add(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
     return False
 
 
