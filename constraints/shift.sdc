@@ -40,6 +40,7 @@ set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # clock domain crossings
 # clk and hclk are unrelated in shift too; their chains never meet, and the functional crossings carry no scan data
+# rst_n, timed against clk, also resets the AHB side's crossing flops in test mode, and the tester holds it during shift
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
