@@ -9,7 +9,7 @@ strips, and row T1 the timing of the flow against the sign-off. Rows C1 to C7 co
 of release 1.1, which changed the clock tree, the macro clock branches and the order of the scan chains, and row C8
 from its release run. Rows S1 to S15 come from the review of the spare-cell plan of revision A0 and the
 metal-only ECO plan of revision A1 (release 1.2). Rows X1 and X2 are two faults of the AHB side's crossings that
-release 1.3 mends, and rows X3 to X6 come from the review of that mend. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
+release 1.3 mends, and rows X3 to X7 come from the review of that mend. Every fix is part of the specification. Severity is high for wrong output, lost data or a hang,
 medium for a budget or goal that fails without a change of plan, and low for a rare and bounded error.
 
 .. list-table::
@@ -375,3 +375,9 @@ medium for a budget or goal that fails without a change of plan, and low for a r
      - low
      - The interface specification states it under Resets.
      - the scan shift simulation, which holds both at 1
+   * - X7
+     - The patch derivation of A1 simulated with ``test_mode`` at 0, where the mended reset select of the AHB side
+       equals the synchronized core reset, so it could take the select for the core reset in STATUS[4].
+     - medium
+     - The simulation holds only ``scan_en`` at 0, as the equivalence check does.
+     - equivalence of the patched netlist in ``make eco-a1`` and of ``dundalk_kpr_a1``

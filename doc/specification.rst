@@ -1226,10 +1226,11 @@ No tool computes a functional patch, so the patch is derived by script from a sy
 1. A1's RTL is synthesized with the flow's own synthesis script and settings into the reference netlist of A1's
    sign-off.
 2. The combinational logic of both netlists is simulated on the same random values of register outputs, macro
-   outputs and ports, with ``scan_en`` and ``test_mode`` at 0. A register decode is met by one random pattern in
-   4,096, so at least 65,536 patterns are simulated, half of them with the AHB address-phase registers set to a
-   mapped offset. Registers are matched by name, and every register input and output port whose function differs
-   is a changed point. A register that A1 has and A0 lacks is a new point. The simulation only proposes the
+   outputs and ports, with ``scan_en`` at 0 and ``test_mode`` free, as in the sign-off's equivalence check, so
+   that a net that equals another only in functional mode (such as the AHB side's reset select) never stands in
+   for it. A register decode is met by one random pattern in 4,096, so at least 65,536 patterns are simulated,
+   half of them with the AHB address-phase registers set to a mapped offset. Registers are matched by name, and
+   every register input and output port whose function differs is a changed point. A register that A1 has and A0 lacks is a new point. The simulation only proposes the
    points, and the sign-off's equivalence check of A1 proves the result.
 3. Each changed point is first tried as a rewire: an input pin in its cone that, moved onto a net that A0 already
    has, gives A1's function. Otherwise the part of A1's cone above the nearest nets whose functions A0 already has

@@ -81,7 +81,7 @@ class Patch:
             if net not in self.nets or self.clock_net(net):
                 continue
             # a constant comes from a tie cell with room for a load, never from a net that is constant only
-            # because scan_en or test_mode is held, such as the scan enable tree
+            # because scan_en is held, such as the scan enable tree
             if value in (0, MASK) and not (self.tie_net(net) and len(self.sim.readers.get(net, ())) < TIE_FANOUT):
                 continue
             self.signatures.setdefault(value, []).append(net)

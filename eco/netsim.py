@@ -6,7 +6,9 @@ import sys
 from collections import defaultdict
 
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
-HELD_LOW = ("scan_en", "test_mode")
+# scan_en alone is held, as in the sign-off's equivalence check, which leaves test_mode free: a net that equals
+# another only while test_mode is 0, such as the AHB side's reset select, must not stand in for it
+HELD_LOW = ("scan_en",)
 SPARE = re.compile(r"^spare_g(\d+)_(.+)_(\d+)$")
 BLOCK_BITS = 64
 BLOCKS = 64
