@@ -131,14 +131,14 @@ off with the release bars in r39 (``runs/r39_release.rst``). The figures of rele
 r38's files, which r39's packages contain unchanged, and the frozen package's output hold report of r39 gives the
 same margins.
 
-The release run r48 (commit 4b0585e) built the three packages of release 1.2 from synthesis: the frozen and the
-ECO package of revision A0, which carries the spare cells, and the package of revision A1 (see Revision A1). Each
-holds the same 17 files and its manifest (``run r48``, commit 4b0585e), and each passes its check. The three
-databases sign off with the release bars in r48 (``runs/r48_release.rst``). Run r46 (commit 6432b6a) had built the
-same packages before, equal to r48's but for the run name, the commit and the date stamps of the GDS and SPEF
-files, and the figures of release 1.2 in these notes hold for both. On A0 the late kit update costs
-0.090 ns of setup slack at the slow corner (+0.302 ns frozen, +0.212 ns ECO) and no hold slack (+0.049 and +0.050 ns
-at the fast corner).
+Run r50 built the databases of release 1.3 from synthesis (``runs/r50_release_1_3.rst``): the frozen and the ECO
+database of revision A0, which carries the spare cells and the mended AHB crossings, and revision A1 (see Revision
+A1). Its release sign-offs at commit 9a4413a built the three packages, each with the same 17 files and its
+manifest (``run r50``, commit 9a4413a), and each passes its check. The figures of release 1.3 in these notes are
+r50's. On A0 the late kit update costs 0.148 ns of setup slack at the slow corner (+0.309 ns frozen, +0.161 ns
+ECO), on the paths from ``kp_ready`` into the output FIFO's clock gates, and no hold slack (+0.039 and +0.050 ns at
+the fast corner). The packages of release 1.2 (run r48, commit 4b0585e) and their figures are in
+``runs/r48_release.rst``.
 
 The late kit update costs the block no setup slack in r38. The sign-off reads +0.285 ns at the slow corner on the
 frozen database and +0.297 ns on the ECO database under the updated kit, a gain of 0.012 ns, against a cost of
@@ -446,15 +446,15 @@ run of the whole block, which ``make output-spread`` does.
 Revision A1
 ===========
 
-Revision A1 changes three registers of the AHB-Lite slave by a metal-only ECO on the kit-update layout of release
-1.2. Its ports, pins, outline, placement, constraints and scan chains are those of the ECO database, so a chip that
+Revision A1 changes three registers of the AHB-Lite slave by a metal-only ECO on the kit-update layout of A0. Its
+ports, pins, outline, placement, constraints and scan chains are those of the ECO database, so a chip that
 has integrated the ECO package takes A1 by exchanging the package. ``make handoff-a1`` builds A1's package in
 ``build/dundalk_kpr_a1/handoff/`` from ``build/dundalk_kpr_a1/final.odb`` in the same way as the ECO package, with
 the updated cell libraries and A1's extraction, checks it, and writes the port timing compare below
 (``build/dundalk_kpr_a1/port_timing.txt``, ``make port-timing``).
 
 ==============  ==========================================  ==========================================
-Register        A0 (releases 1.1 and 1.2)                   A1
+Register        A0 (releases 1.1 to 1.3)                    A1
 ==============  ==========================================  ==========================================
 ID              ``0x4B505231``                              ``0x4B505232``
 KEYPOINTS       keypoints written to the output FIFO        keypoints transferred on the keypoint port
@@ -469,31 +469,36 @@ apart reads ID.
 Masks
 -----
 
-A1 changes Metal1, Via1, Metal2, Via2 and Metal3 alone, so a chip that has the masks of release 1.2 needs five new
-reticles. In runs r46 and r48 the layer compare of A1's GDS with the ECO GDS found changed shapes on these five layers only
-(63, 63, 1,077, 625 and 915), and the sign-off's frozen check found the base layers, Via3 to TopMetal1, the
-placement, the pins and the ports unchanged. The change uses 13 of the 1,560 spare cells and reroutes 40 nets.
+Release 1.3 changes the RTL of A0, so every mask of A0 and A1 differs from release 1.2's, and a part made with the
+masks of release 1.2 keeps the two faults of the AHB crossings that release 1.3 mends (``doc/design_review.rst``,
+rows X1 and X2), although its ID reads the same. Within release 1.3, A1 changes Metal1, Via1, Metal2, Via2 and Metal3
+alone, so a chip that has the masks of A0 needs five new reticles for A1. In run r50 the layer compare of A1's GDS
+with the ECO GDS found changed shapes on these five layers only (45, 45, 699, 401 and 580), and the sign-off's
+frozen check found the base layers, Via3 to TopMetal1, the placement, the pins and the ports unchanged. The change
+uses 12 of the 1,560 spare cells and reroutes 38 nets.
 
 Timing at the ports
 -------------------
 
 A1 moves the port timing by at most a few picoseconds, except on the AHB inputs that feed the new register decode
-and on ``kp_ready``. The largest changes of r48's packages (equal to r46's), as setup or hold constraints of an input against the
-rising edge of its clock and as clock-to-output delays at 15 fF, in ns:
+and on ``kp_valid``, which the new synchronizer loads. The largest changes of r50's packages
+(``build/dundalk_kpr_a1/port_timing.txt``), as setup or hold constraints of an input against the rising edge of its
+clock and as clock-to-output delays at 15 fF, in ns:
 
-===========  =====  ======================  ==============  ==============  ==============
-Ports        Clock  Arc                     Slow            Typical         Fast
-===========  =====  ======================  ==============  ==============  ==============
-``haddr``    hclk   setup                   1.493 to 1.858  0.853 to 1.071  0.491 to 0.617
-``kp_ready`` clk    setup                   1.029 to 1.103  0.505 to 0.544  0.212 to 0.237
-``hresetn``  hclk   setup                   0.393 to 0.450  0.238 to 0.273  0.142 to 0.166
-``hwdata``   hclk   setup                   0.892 to 0.933  0.525 to 0.542  0.301 to 0.321
-``kp_ready`` clk    hold                    1.059 to 1.046  0.706 to 0.696  0.507 to 0.502
-``kp_valid`` clk    clock-to-output rise    3.041 to 3.053  1.898 to 1.907  1.259 to 1.266
-===========  =====  ======================  ==============  ==============  ==============
+===========  =====  ======================  ================  ================  ================
+Ports        Clock  Arc                     Slow              Typical           Fast
+===========  =====  ======================  ================  ================  ================
+``haddr``    hclk   setup                   1.498 to 1.875    0.877 to 1.070    0.524 to 0.627
+``hwdata``   hclk   setup                   1.033 to 1.243    0.603 to 0.709    0.350 to 0.415
+``hresetn``  hclk   setup                   0.622 to 0.698    0.380 to 0.426    0.236 to 0.263
+``haddr``    hclk   hold                    -0.020 to -0.030  0.006 to -0.008   0.022 to 0.014
+``kp_valid`` clk    clock-to-output rise    3.175 to 3.190    1.983 to 1.993    1.318 to 1.324
+``kp_ready`` clk    setup                   1.028 to 1.020    0.529 to 0.522    0.234 to 0.230
+===========  =====  ======================  ================  ================  ================
 
-The falling ``kp_valid`` moves by up to 2 ps less than the rising one. Every other arc and both clocks' insertion
+The falling ``kp_valid`` moves by up to 1 ps less than the rising one. Every other arc and both clocks' insertion
 delays change by less than 6 ps. The AHB setup constraints stay far below the 8.92 ns that the block keeps of the
 ``hclk`` period, and that of ``kp_ready`` below the 3.88 ns of the keypoint port (see the specification, "Clocks
-and modes"). Inside the block, A1 costs 0.077 ns of setup slack at the slow corner (+0.212 ns on the ECO database,
-+0.135 ns on A1's, on ``kp_ready`` into an output FIFO clock gate) and less than 1 ps of hold slack.
+and modes"). Inside the block, A1 gives 0.008 ns of setup slack back at the slow corner (+0.161 ns on the ECO
+database, +0.168 ns on A1's, on ``kp_ready`` into an output FIFO clock gate), because the rerouted nets beside the
+path lower the load on one of its nets (58.7 to 57.6 fF), and changes hold slack by less than 1 ps.

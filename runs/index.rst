@@ -570,3 +570,13 @@ sign-off runs up to r33 is in :doc:`history`.
      - not measured
      - not measured
      - not finished
+   * - :doc:`r50_release_1_3`
+     - 7240a16 in an empty build folder, A1 at e9fb840, sign-offs at 9a4413a
+     - release 1.3 with the AHB crossing mends, from synthesis: A0, kit-update ECO, A1 and the three packages; the first A1 patch failed equivalence at STATUS[4] and was derived again
+     - 41,930
+     - 1,097,873 cell area (sign-off)
+     - +0.309 (ECO +0.161, A1 +0.168)
+     - 0
+     - +0.039 fast (ECO +0.050, A1 +0.050)
+     - 0
+     - 0 (kit deck)
