@@ -996,8 +996,9 @@ Spare cells
 ===========
 
 Revision A0 places spare cells in the base layers, so that a fix found after tape-out can be made in the metal
-layers alone (revision A1). The spares come from the flow and not from the RTL. The stage ``5_spares.odb`` places them after global placement with
-``flow/spares.py``, from the plan in ``flow/spare_plan.tcl``, which ``scripts/check_spares.py`` also reads.
+layers alone (revision A1). The spares come from the flow and not from the RTL. The stage ``5_spares.odb`` places
+them after global placement with ``flow/spares.py``, from the plan in ``flow/spare_plan.tcl``, which
+``scripts/check_spares.py`` also reads.
 
 The requirements ask that every cell serve the function. The spares are the one exception. They are kept so that
 a fix can be made on Metal1 to Metal3 alone, and until an ECO takes one into use a spare drives no functional
@@ -1206,8 +1207,9 @@ measures the slack actually lost.
 Metal-only revision
 ===================
 
-Revision A1 is made from revision A0 by changing Metal1 to Metal3 and Via1 to Via2 alone. Every other mask of A0 is reused, so A1 costs the chip five reticles. The change uses only the spare cells
-that A0 carries (see "Spare cells"), and no cell is added, removed or moved.
+Revision A1 is made from revision A0 by changing Metal1 to Metal3 and Via1 to Via2 alone. Every other mask of A0 is
+reused, so A1 costs the chip five reticles. The change uses only the spare cells that A0 carries (see "Spare
+cells"), and no cell is added, removed or moved.
 
 Start
 -----
@@ -1230,8 +1232,9 @@ No tool computes a functional patch, so the patch is derived by script from a sy
    that a net that equals another only in functional mode (such as the AHB side's reset select) never stands in
    for it. A register decode is met by one random pattern in 4,096, so at least 65,536 patterns are simulated,
    half of them with the AHB address-phase registers set to a mapped offset. Registers are matched by name, and
-   every register input and output port whose function differs is a changed point. A register that A1 has and A0 lacks is a new point. The simulation only proposes the
-   points, and the sign-off's equivalence check of A1 proves the result.
+   every register input and output port whose function differs is a changed point. A register that A1 has and A0
+   lacks is a new point. The simulation only proposes the points, and the sign-off's equivalence check of A1 proves
+   the result.
 3. Each changed point is first tried as a rewire: an input pin in its cone that, moved onto a net that A0 already
    has, gives A1's function. Otherwise the part of A1's cone above the nearest nets whose functions A0 already has
    is mapped onto spare kinds. A new register takes a spare flop of its own clock.
